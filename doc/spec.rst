@@ -1,0 +1,504 @@
+Specification of mandevilla-bpu
+===============================
+
+mandevilla-bpu is the shared branch predictor of a two-thread server core. Each
+core cycle it predicts one fetch block of up to 32 bytes for one thread, and it
+accepts at most one resolved block from the back end. It is built in ASAP7 for
+900 MHz at the slow corner (SS, 0.63 V, 100 C) as one flat level named
+``bpu``, of about 50,000 placed cells and 14 SRAM macros, with full scan and
+memory BIST. The ports, registers and latencies are in the interface
+document. This page describes how the block works inside and derives its
+sizes and budgets.
+
+The predictor follows the decoupled organization described in *The Branch
+Prediction Cluster: Built and Not Yet Run* (sections "The uBTB as a block
+descriptor", "Redirects" and "The metadata write path"): a fully associative
+micro-BTB describes a whole block in one lookup, later stages compare the
+address fetched after each slot with the earlier answer, and each prediction's
+metadata travels with the block and comes back with its update. Provider,
+alternate and allocation follow the tagged-table rules that *TAGE Predictor
+Validation and Round-Trip Tests* exercises (sections "Open-Loop Testing: Update
+Path" and "Round-Trip Testing and Two More Defects").
+
+Addresses and blocks
+--------------------
+
+The virtual address is 39 bits and instructions are 2-byte aligned, so every
+address is carried as ``pc[38:1]``. A block starts at any 2-byte address and
+ends at its fall-through address, 2 to 32 bytes later. It holds at most two
+conditional branches (slots 0 and 1) and one unconditional jump, which is then
+its last instruction. Offsets count 2-byte units from the block start, so an
+offset is 4 bits. When the back end meets a block that does not fit this form
+it reports the part that does.
+
+The next-fetch predictor
+------------------------
+
+The uBTB holds ``UBTB_ENTRIES`` entries (24; accepted range 16 to 26) in flops.
+An entry is 87 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+     - meaning
+   * - ``valid``, ``thread``
+     - 1, 1
+     -
+   * - ``tag``
+     - 16
+     - ``pc[16:1]`` of the block start
+   * - ``br[s]``, *s* = 0, 1
+     - 21 each
+     - ``valid``, ``offset[3:0]``, ``ctr[1:0]``, ``tgt_lo[11:0]`` (target
+       bits 12:1), ``tgt_hi[1:0]``
+   * - ``jmp``
+     - 21
+     - ``valid``, ``offset[3:0]``, ``kind[1:0]``, ``tgt_lo[11:0]``,
+       ``tgt_hi[1:0]``
+   * - ``pft``, ``carry``
+     - 5, 1
+     - fall-through bits 5:1, and whether its bits 38:6 are one above the
+       block's
+
+``tgt_hi`` places the target's bits 38:13 relative to the block start's:
+0 the same, 1 one above, 2 one below, 3 out of reach. A slot whose target is
+out of reach does not fit and is never predicted taken, except a return,
+whose target comes from the return stack. Counters are 2-bit two's complement
+and predict taken when not negative, so 0 is weakly taken.
+
+Each cycle the block at F0 is looked up by its start address and thread. With
+the uBTB enabled (``CTRL`` bit 0) an entry hits when it is valid and its
+thread and tag match. Training keeps at most one matching entry. On a hit the
+next fetch address is:
+
+#. slot 0's target, if ``br[0]`` is valid, fits and its counter is not
+   negative;
+#. otherwise slot 1's target on the same terms;
+#. otherwise the jump's target, if ``jmp`` is valid and fits or is a return;
+#. otherwise the fall-through ``{pc[38:6] + carry, pft}``.
+
+A target is ``{pc[38:13] + d, tgt_lo}`` with *d* = 0, +1 or -1. The three
+upper-bit candidates ``pc[38:13]``, ``pc[38:13] + 1`` and ``pc[38:13] - 1``,
+and ``pc[38:6] + 1``, are formed from the PC register while the tags are
+compared, so no adder follows the entry select. A return takes the top of the
+thread's return stack while ``CTRL`` bit 2 is set. A call chosen as the next
+address pushes the block's fall-through, and a return pops. On a miss the next
+address is the next 32-byte boundary, ``{pc[38:5] + 1, 4'b0}``, and the block
+is sent with no valid slot.
+
+The block *ends taken* when a slot or the jump is chosen. That one bit per
+block is shifted into the thread's global history.
+
+Threads and selection
+^^^^^^^^^^^^^^^^^^^^^
+
+A thread is idle after reset until its first back-end redirect. Each cycle one
+block is chosen for F0 of the next cycle, by this priority:
+
+#. a table redirect that has already waited one cycle;
+#. a back-end redirect;
+#. a table redirect that has just been raised;
+#. an ordinary block of an eligible thread, alternating when both are eligible.
+
+A thread is eligible for an ordinary block when it is active, has no redirect
+raised or waiting, holds at least three ``ic_`` and three ``ftq_`` credits,
+the tables are ready and the bank hold is not asserted. A redirect target
+needs one credit of each. The PC of the chosen thread is its last predicted
+next address, taken straight from the loop when that thread was at F0 in this
+cycle, so a lone thread predicts every cycle. The four-cycle and six-cycle
+limits hold with this order because a back-end redirect of a thread cancels
+every table redirect of that thread, so with two threads each kind of redirect
+waits at most one cycle.
+
+Squash
+^^^^^^
+
+Each thread has a 2-bit epoch, which every block takes with it when it is
+chosen. The epoch steps when a table redirect of the thread is raised (at F3)
+and when a back-end redirect of the thread is chosen. A block whose epoch is
+old, or whose thread has a redirect chosen in the current cycle, is dead. A
+dead block at F0 changes no PC, history or return stack. A dead block reaching
+F3 raises nothing, is not sent on ``ftq_``, and gives its ``ftq_`` credit back
+to its thread. Its ``ic_`` request was already sent and is dropped by the
+instruction cache on the flush that comes with the redirect target.
+
+Queue indices count per thread modulo 32. An ordinary block takes the thread's
+next index. A redirect target of the block with index *x* takes *x* + 1, and
+the thread continues from there.
+
+History
+-------
+
+Each thread has a 64-bit global history ``ghist`` and a 16-bit path history
+``phist``. For every live block at F0, with next address *N*::
+
+   ghist <= {ghist[62:0], ends_taken}
+   phist <= {phist[13:0], N[2:1] ^ N[6:5]}
+
+Tables T1 to T6 use the history lengths 4, 7, 12, 21, 37 and 64. For each
+table the history keeps three folded copies, of widths 8 (index), 12 and 11
+(tag). Folding *L* bits into *W* is
+``fold(h, L, W) = XOR over j < L of h[j] << (j mod W)``. The copies are updated
+with the history, without refolding::
+
+   f <= rotl_W(f, 1) ^ new_bit ^ (h[L-1] << (L mod W))
+
+A redirect restores ``ghist`` and ``phist`` from the checkpoint and the
+redirected block's outcome, as the interface states, and refolds every copy
+from the restored history in the same cycle.
+
+The checkpoint of a block is its thread's ``ghist``, ``phist``, return-stack
+pointer and top entry before the block's own update. It goes out on
+``ftq_ckpt_*`` and comes back on ``be_redir_ckpt_*``.
+
+Return stacks
+-------------
+
+Each thread has 16 entries of 38 bits and a 4-bit pointer to the top entry.
+The stack is circular and does not detect overflow or underflow. A push
+increments the pointer and writes the new top; a pop decrements it. A
+redirect writes the checkpoint's top entry back at the checkpoint's pointer,
+sets the pointer there, and then applies the redirected block's own push or
+pop, all in one cycle. A wrong-path push that overwrote the entry below the
+checkpoint's top is not repaired.
+
+Tagged and base tables
+----------------------
+
+Six tagged tables T1 to T6 each sit in two banks of ``fakeram7_256x34``, and
+the base table in two banks of ``fakeram7_256x32``. The bank is the block
+start's bit 5 for every table, so a read and an update conflict in all tables
+or in none.
+
+A tagged entry holds two 17-bit halves, one for each conditional slot. Half
+*s* is bits ``[17s+16:17s]``: ``tag[11:0]`` in bits 16:5, a 3-bit two's
+complement counter in bits 4:2 (taken when not negative), and a 2-bit useful
+counter in bits 1:0. An entry of zeros is a legal entry with a weakly taken
+counter. A base word holds sixteen 2-bit counters; counter *k*, bits
+``[2k+1:2k]``, belongs to offset *k* of the block.
+
+For a block with start *p* (``pc[38:1]``), thread *t* and table *i* with
+history length *L*::
+
+   index_i = {p[9:6], p[4:1]} ^ p[17:10] ^ fold(ghist, L, 8)
+             ^ fold(phist, min(L, 16), 8) ^ {t, 7'b0}
+   tag_i   = p[12:1] ^ p[24:13] ^ fold(ghist, L, 12)
+             ^ {fold(ghist, L, 11), 1'b0} ^ {t, 11'b0}
+   base    = {p[9:6], p[4:1]} ^ p[17:10]
+
+Half *s* of table *i* hits when its tag equals ``tag_i``. For each slot the
+provider is the hitting table of longest history and the alternate the next
+hitting table below it; when no table hits, or no second one does, the base
+counter at the slot's offset takes that role. The slot's direction is the
+provider's counter sign. With ``CTRL`` bit 1 set and a uBTB hit, the block's
+next address is formed again from these directions by the rule of the uBTB,
+with the same targets. When it differs from the address chosen at F0, the
+block raises a table redirect.
+
+Updates
+^^^^^^^
+
+An update carries the resolved block and its metadata. For each valid slot
+*s*, with provider *P*, alternate *A* and resolved direction *d*, taken from
+the metadata and the ports:
+
+* the provider's counter (a table half, or the base counter at the slot's
+  offset) steps toward *d*, saturating;
+* when *P* is a table and the provider's and alternate's directions differ,
+  the provider's useful counter steps up if the provider was right and down
+  otherwise, saturating at 0 and 3;
+* when the provider was wrong and *P* < 6, the lowest table *j* > *P* whose
+  half *s* has useful 0 is allocated: the half becomes ``{tag_j, d ? 0 : -1,
+  0}``. When no such table exists, each table above *P* with useful above 0
+  has it decremented.
+
+Every change starts from the raw entries in the metadata, so updates never
+read the tables. Only the tables whose entry changes are written, and the
+base only when its word changes. All writes of one update go together, to
+the indices in the metadata and the bank of ``upd_pc[5]``.
+
+The uBTB is trained by every update. The update's block is looked up by start
+address and thread in a second compare port, so that a block never holds two
+entries. A hit rewrites that entry. A miss takes the lowest invalid entry, or
+else the entry under a round-robin pointer, which then steps. Each slot's
+counter steps toward the resolved direction when the entry hit and held the
+same slot at the same offset, and otherwise starts at 0 for taken and -1 for
+not taken. ``tgt_hi``, ``pft`` and ``carry`` are computed from the update's
+addresses.
+
+Update buffer and bank rule
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The ``upd_`` link is registered at both ends, so a credit returns four cycles
+after its update at the earliest. The buffer has six credited entries, four
+for that round trip and two for bank waits. An entry holds the new words, their
+write enables, the indices and the bank (300 bits). Each cycle the oldest
+entry whose bank is not being read at F1 is written to the macros and frees its
+credit. Entries of one bank therefore stay in order. An update that changes no
+table frees its credit without taking an entry.
+
+When the oldest entry has waited ``HOLD`` cycles, the buffer asserts the hold
+for one cycle. No ordinary block is chosen in that cycle, so one cycle later
+F1 reads nothing and the write goes in. A redirect is never held back. Without
+redirects an update therefore waits at most ``HOLD`` + 3 cycles for its bank.
+
+While the tables are not ready (table clear or BIST), updates still train the
+uBTB, their table writes are dropped, and their credits return.
+
+Pipeline
+--------
+
+Block B is at F0 in the cycle when the ``ic_`` register holds its address.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+     - region
+   * - F0
+     - uBTB compare and select, next address, thread and redirect select,
+       ``ic_`` and PC registers, history and return-stack update; table
+       indices and tags hashed from the PC and the folded copies
+     - east
+   * - F1
+     - index registers beside each table pair drive the wrapper muxes and the
+       macro addresses
+     - channels
+   * - F2
+     - read data, bank select, per-slot tag compare; hit, counter, useful and
+       raw entry registered
+     - channels
+   * - F3
+     - provider and alternate per slot, final directions, next address from
+       the tables and comparison with F0's
+     - middle band, east end
+   * - F4
+     - ``ftq_`` and ``ftq_redir_valid`` out; the table redirect enters the
+       selection
+     - east
+
+A table redirect leaves ``ic_`` at F0 + 5, or F0 + 6 when it waits once. A
+back-end redirect is registered at the west edge in cycle R, crosses to an
+east register in R + 1, where it is chosen and restores history and return
+stack, and its target is on ``ic_`` in R + 2 (R + 3 when it waits once). The
+pins saw it in R - 1, so the limit of four cycles is met with one to spare.
+While the tables are not ready no block is chosen, redirects included.
+
+Memory test and table clear
+---------------------------
+
+The macros hold random data at power-up. After every core reset the BIST
+address counter writes zeros to all 256 rows of all 14 macros, 256 cycles, and
+only then are the tables ready and the west credits granted.
+
+The BIST runs March C- on all 14 macros in parallel at core speed::
+
+   up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0)
+
+Each read is compared with its expected word two cycles later, and a mismatch
+sets that macro's sticky fail flag. A run is started from the TAP's
+``MBIST_CTRL`` register. The start crosses into the core domain through a
+two-flop synchronizer, and its rising edge starts a run. The tables stop
+being ready at once, and after four cycles, when F1 to F3 have drained, the
+BIST takes every macro through the wrappers' muxes. Done returns through a
+synchronizer, and pass and the flags are read only while done is seen in the
+``tck`` domain, so they are stable when captured. A passing run leaves every
+macro at zero, and the tables are ready again.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period in func, capture, mbist
+     - period in shift
+     - registers
+   * - ``clk``
+     - 1111 ps
+     - 20 ns
+     - everything but the ring stop and the TAP
+   * - ``ring_clk``
+     - 8 ns
+     - 20 ns
+     - ring stop and configuration registers
+   * - ``tck``
+     - 20 ns
+     - 20 ns
+     - TAP
+
+The three clocks are asynchronous in func, capture and mbist. In shift the
+tester drives all three at 50 MHz from one timing set, so they are timed
+together there. Uncertainty is 35 ps for setup and 8 ps for hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - timed
+   * - func
+     - 0
+     - 0
+     - functional paths
+   * - shift
+     - 1
+     - 1
+     - scan chains, lockup latches included
+   * - capture
+     - 1
+     - 0
+     - capture at the functional periods
+   * - mbist
+     - 0
+     - 0
+     - BIST controller to the macros, with the BIST select held at 1
+
+Signals that cross domains are few: the ring's ``CTRL`` and ``HOLD`` into the
+core through two-flop synchronizers (they are quasi-static, so a new value may
+arrive bit by bit over one cycle), the BIST start into the core, and BIST done
+into the TAP, with pass and the flags qualified by it. Each has its own
+synchronizer wrapper, ``bpu_sync``.
+
+The TAP controller, its instruction register, the update stages and TDO are
+reset asynchronously by ``trst_n`` through ``bpu_reset_sync`` with
+asynchronous assertion. The update stages and TDO use the falling edge of
+``tck``, as IEEE 1149.1 requires. These flops have no scan twin in the kit and
+stay out of the chains.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - contents
+   * - next-fetch predictor
+     - ``bpu_nfp``
+     - uBTB, next address, per-thread PC and epoch, selection, ``ic_``
+       register and credits, queue indices, ``ftq_`` credits
+   * - history
+     - ``bpu_hist``
+     - global and path history and folded copies per thread
+   * - return stacks
+     - ``bpu_ras``
+     - 16 entries per thread
+   * - tables
+     - ``bpu_tables``
+     - hash, F1 index registers, 14 wrapped macros, F2 compare, write port
+   * - provider select and override
+     - ``bpu_select``
+     - F1 to F3 block record, provider and alternate, redirect decision
+   * - metadata and east links
+     - ``bpu_ftq_link``
+     - ``ftq_`` output registers and metadata assembly
+   * - update
+     - ``bpu_update``
+     - ``upd_`` link, new entries, buffer, bank rule and hold, uBTB training
+       record
+   * - back-end redirect
+     - ``bpu_redirect``
+     - ``be_redir_`` link, two-entry queue, east crossing register
+   * - memory BIST
+     - ``bpu_mbist``
+     - table clear, March C-, comparators and fail flags
+   * - TAP and ring
+     - ``bpu_tap``, ``bpu_ring``
+     - IEEE 1149.1 TAP; ring stop and configuration registers
+   * - wrappers
+     - ``bpu_sram_256x34``, ``bpu_sram_256x32``, ``bpu_clock_gate``,
+       ``bpu_sync``, ``bpu_reset_sync``
+     - macro with BIST mux; ICG with test enable; synchronizers
+
+Clock gates sit on the uBTB entries, the return-stack entries and the update
+buffer entries, each written far less often than the clock runs. Their test
+enable is ``scan_en``.
+
+Unit boundaries
+^^^^^^^^^^^^^^^
+
+The top ``bpu`` holds the three reset synchronizers (``core_rst_n`` on
+``clk``, ``ring_rst_n`` synchronized on ``ring_clk``, and ``tap_rst_n`` on
+``tck`` with asynchronous assertion), the synchronizers of the configuration
+bits and of the BIST start and done, and the units below. Signals are named
+by the stage in which they are valid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - signals
+   * - ``bpu_nfp``
+     - ``bpu_tables``, ``bpu_select``, ``bpu_update``
+     - the F0 block: ``f0_valid``, ``f0_thread``, ``f0_epoch[1:0]``,
+       ``f0_pc[38:1]``, ``f0_ftq_idx[4:0]``, ``f0_hit``, ``f0_br_valid[1:0]``,
+       ``f0_br_offset[7:0]``, ``f0_br_fits[1:0]``, ``f0_br_taken[1:0]`` (the
+       uBTB's directions), ``f0_br_target[75:0]``, ``f0_jmp_valid``,
+       ``f0_jmp_offset[3:0]``, ``f0_jmp_kind[1:0]``, ``f0_jmp_target[38:1]``
+       (the return-stack top for a return), ``f0_jmp_fits``, ``f0_ft[38:1]``,
+       ``f0_next[38:1]``, and the checkpoint ``f0_ckpt_ghist[63:0]``,
+       ``f0_ckpt_phist[15:0]``, ``f0_ckpt_ras_ptr[3:0]``,
+       ``f0_ckpt_ras_top[38:1]``
+   * - ``bpu_hist``
+     - ``bpu_tables``
+     - ``f0_fold_idx[47:0]``, ``f0_fold_tag12[71:0]``,
+       ``f0_fold_tag11[65:0]`` (table *i* in slice *i* - 1) of the F0 thread
+   * - ``bpu_nfp``
+     - ``bpu_select``
+     - ``epoch[3:0]`` (thread *t* in bits ``2t+1:2t``) and ``kill[1:0]``, a
+       redirect of the thread chosen in this cycle
+   * - ``bpu_select``
+     - ``bpu_nfp``
+     - ``tr_raise``, ``tr_raise_thread`` at F3; the registered F4 table
+       redirect ``tr_valid``, ``tr_thread``, ``tr_epoch[1:0]``,
+       ``tr_ftq_idx[4:0]``, ``tr_target[38:1]``, ``tr_taken``, ``tr_kind[1:0]``
+       (return-stack action: 0 none, 1 call, 2 return), ``tr_ret_addr[38:1]``,
+       ``tr_ckpt_*``; and ``reclaim``, ``reclaim_thread`` for a dead block at F3
+   * - ``bpu_select``
+     - ``bpu_ftq_link``
+     - the F3 record to register for ``ftq_``: ``f3_send`` and every field of
+       the ``ftq_`` transfer
+   * - ``bpu_tables``
+     - ``bpu_select``
+     - F3 registers: ``f3_hit[11:0]`` (table *i*, slot *s* at bit
+       ``2(i-1)+s``), ``f3_raw[203:0]``, ``f3_idx[47:0]``, ``f3_tag[71:0]``,
+       ``f3_base_idx[7:0]``, ``f3_base_word[31:0]``
+   * - ``bpu_redirect``
+     - ``bpu_nfp``
+     - ``be_valid`` and the fields of the head redirect, from the east
+       register; ``bpu_nfp`` answers with ``be_accept``
+   * - ``bpu_nfp``
+     - ``bpu_ftq_link``
+     - ``be_accept``, with the head's thread and index, for ``ftq_flush_*``
+   * - ``bpu_update``
+     - ``bpu_tables``
+     - the write of this cycle: ``wr_valid``, ``wr_bank``, ``wr_en[6:0]``
+       (T1 to T6, base), ``wr_idx[55:0]``, ``wr_data[235:0]``
+   * - ``bpu_update``
+     - ``bpu_nfp``
+     - ``hold``, and the uBTB training record ``trn_valid``, ``trn_thread``,
+       ``trn_pc[38:1]``, ``trn_br_valid[1:0]``, ``trn_br_offset[7:0]``,
+       ``trn_br_taken[1:0]``, ``trn_br_tgt_lo[23:0]``,
+       ``trn_br_tgt_hi[3:0]``, ``trn_jmp_valid``, ``trn_jmp_offset[3:0]``,
+       ``trn_jmp_kind[1:0]``, ``trn_jmp_tgt_lo[11:0]``, ``trn_jmp_tgt_hi[1:0]``,
+       ``trn_pft[4:0]``, ``trn_carry``
+   * - ``bpu_mbist``
+     - ``bpu_tables``, ``bpu_nfp``, ``bpu_update``, ``bpu_redirect``
+     - ``ready``; to the wrappers ``bist_sel``, ``bist_ce``, ``bist_we``,
+       ``bist_addr[7:0]``, ``bist_data`` (one bit, replicated across the word)
+   * - ``bpu_tables``
+     - ``bpu_mbist``
+     - ``bist_rdata34[407:0]`` (macro *m* in ``[34m+33:34m]``),
+       ``bist_rdata32[63:0]``
+
+The update's arbitration uses the bank of the F0 block, which is the bank that
+F1 reads in the next cycle, so its choice is registered before the write
+cycle.
