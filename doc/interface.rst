@@ -140,10 +140,10 @@ fetch address. Fetch continues at ``be_redir_target``.
      - 38
      - return address pushed by a call
    * - ``be_redir_ckpt_ghist``
-     - 64
+     - 63
      - checkpoint returned from ``ftq_ckpt_ghist``
    * - ``be_redir_ckpt_phist``
-     - 16
+     - 14
      - checkpoint returned from ``ftq_ckpt_phist``
    * - ``be_redir_ckpt_ras_ptr``
      - 4
@@ -153,8 +153,8 @@ fetch address. Fetch continues at ``be_redir_target``.
      - checkpoint returned from ``ftq_ckpt_ras_top``
 
 The redirect restores the thread's history to
-``{ckpt_ghist[62:0], taken}`` and the path history to
-``{ckpt_phist[13:0], target[2:1] ^ target[6:5]}``. The return stack restores
+``{ckpt_ghist, taken}`` and the path history to
+``{ckpt_phist, target[2:1] ^ target[6:5]}``. The return stack restores
 its pointer and top entry from the checkpoint and then applies ``kind``: a call
 pushes ``ret_addr``, a return pops. The queue index of the target block is
 ``be_redir_ftq_idx + 1``. A thread is idle after reset until its first
@@ -306,8 +306,9 @@ left on ``ic_``, carrying the tables' final answer.
      - metadata, returned on ``upd_meta``
    * - ``ftq_ckpt_ghist``, ``ftq_ckpt_phist``, ``ftq_ckpt_ras_ptr``,
        ``ftq_ckpt_ras_top``
-     - 64, 16, 4, 38
-     - history checkpoint taken before the block, returned on ``be_redir_``
+     - 63, 14, 4, 38
+     - history checkpoint taken before the block, returned on ``be_redir_``.
+       The oldest history bits are left out, since a restore shifts them out
    * - ``ftq_flush_valid``, ``ftq_flush_thread``, ``ftq_flush_idx``
      - 1, 1, 5
      - back-end flush: drop every entry of the thread younger than

@@ -149,8 +149,9 @@ A redirect restores ``ghist`` and ``phist`` from the checkpoint and the
 redirected block's outcome, as the interface states, and refolds every copy
 from the restored history in the same cycle.
 
-The checkpoint of a block is its thread's ``ghist``, ``phist``, return-stack
-pointer and top entry before the block's own update. It goes out on
+The checkpoint of a block is its thread's ``ghist[62:0]``, ``phist[13:0]``,
+return-stack pointer and top entry before the block's own update. The oldest
+history bits are not kept, because a restore shifts them out. It goes out on
 ``ftq_ckpt_*`` and comes back on ``be_redir_ckpt_*``.
 
 Return stacks
@@ -445,7 +446,7 @@ by the stage in which they are valid.
        ``f0_jmp_offset[3:0]``, ``f0_jmp_kind[1:0]``, ``f0_jmp_target[38:1]``
        (the return-stack top for a return), ``f0_jmp_fits``, ``f0_ft[38:1]``,
        ``f0_next[38:1]``, and the checkpoint ``f0_ckpt_ghist[63:0]``,
-       ``f0_ckpt_phist[15:0]``, ``f0_ckpt_ras_ptr[3:0]``,
+       ``f0_ckpt_phist[15:0]`` (the full histories; the record keeps 63 and 14 bits), ``f0_ckpt_ras_ptr[3:0]``,
        ``f0_ckpt_ras_top[38:1]``
    * - ``bpu_hist``
      - ``bpu_tables``
@@ -485,7 +486,7 @@ by the stage in which they are valid.
    * - ``bpu_update``
      - ``bpu_nfp``
      - ``hold``, and the uBTB training record ``trn_valid``, ``trn_thread``,
-       ``trn_pc[38:1]``, ``trn_br_valid[1:0]``, ``trn_br_offset[7:0]``,
+       ``trn_pc[16:1]``, ``trn_br_valid[1:0]``, ``trn_br_offset[7:0]``,
        ``trn_br_taken[1:0]``, ``trn_br_tgt_lo[23:0]``,
        ``trn_br_tgt_hi[3:0]``, ``trn_jmp_valid``, ``trn_jmp_offset[3:0]``,
        ``trn_jmp_kind[1:0]``, ``trn_jmp_tgt_lo[11:0]``, ``trn_jmp_tgt_hi[1:0]``,
@@ -502,3 +503,117 @@ by the stage in which they are valid.
 The update's arbitration uses the bank of the F0 block, which is the bank that
 F1 reads in the next cycle, so its choice is registered before the write
 cycle.
+
+Floorplan and clocking
+----------------------
+
+Data flows west to east. The outline is a rectangle 1.6 times as wide as tall,
+sized for 53% utilization of the synthesized netlist with its scan flops
+swapped in, macros included, before any repair or clock buffer. The outline
+is fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - size
+     - contents
+   * - west strip
+     - about 20 um wide
+     - ``be_redir_`` and ``upd_`` input registers, update buffer, new-entry
+       logic
+   * - north macro row
+     - 42 um tall, flush with the north core edge
+     - four table pairs
+   * - south macro row
+     - 42 um tall, flush with the south core edge, mirrored
+     - three table pairs
+   * - middle band
+     - the rest of the height, about 28 um
+     - index wires east to west, F2 results to the F3 select at its east end
+   * - east region
+     - about 55 um wide
+     - next-fetch loop (uBTB, return stacks, selection), history, metadata
+       assembly, ``ic_`` and ``ftq_`` output registers
+   * - south edge, west of the east region
+     - where the shorter south row leaves room
+     - ring stop, TAP, BIST control
+
+The two banks of a table face each other across a channel of about 8 um, so
+that the fakeram pins, all on one vertical edge, face the channel. The
+channels hold the F1 index registers, the F2 compare and the write registers.
+Read-data pins face the middle band in both rows. Routing crosses the macros
+on M5 to M7; the macros block M1 to M4 only.
+
+West inputs go straight into registers within about 20 um of their pins, and
+east outputs come straight from registers within about 20 um of theirs,
+because the link partners take 560 ps (west) and 450 ps (east) of the period.
+
+The macros need 50 ps of hold on their inputs against a fast-corner
+clock-to-output of about 30 ps. We meet it by clocking them about 60 ps
+before the registers that launch into them, rather than with delay buffers.
+F1 gives up those 60 ps and F2 gains them.
+
+Power grid
+----------
+
+Signal routing uses M1 to M7. The grid has M1 and M2 rails and a mesh on M8
+and M9 with stacked vias to the rails and to the macros' M4 pins. Straps on M5
+to M7 are added only where the drop needs them. The bumps are modelled at a
+50 um pitch, VDD and VSS alternating in a checkerboard centred on the block,
+as feed points on the M9 straps under each bump.
+
+Test
+----
+
+Every flop is a scan flop (``SDFH``), except the TAP flops that reset
+asynchronously or use the falling edge of ``tck``. The 16 chains are ordered
+by placement and balanced so that none is more than 2% longer than the
+shortest. A lockup latch (``DLLx1``) sits at each change of clock domain, and
+the chains are timed in shift. Clock gates take ``scan_en`` on their test
+enable. No chain ends on the first stage of a synchronizer.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget
+     - figure
+     - derivation
+   * - path delay per core cycle
+     - 1025 ps
+     - (1111 - 35) / 1.05: the period less setup uncertainty, under the 5%
+       late derate
+   * - next-fetch loop at placement
+     - 870 ps
+     - 85% of 1025 ps, keeping 15% for routing and the clock tree
+   * - F1 index register to macro pins
+     - 360 ps
+     - 1025 ps less the macro's 55 ps setup and 60 ps early clock leaves 910
+       ps; the index registers sit beside the pins, and the rest covers write
+       data from the west strip
+   * - F2 read to compare register
+     - 480 ps
+     - 218 ps clock-to-output, 240 ps with the 10% derate of a typical-only
+       view, then bank select and a 12-bit compare
+   * - west input and east output paths
+     - 400 ps
+     - 1111 - 560 (west) or 450 (east) less uncertainty and derate, for one
+       register to or from the pin
+   * - power at the workload (typical)
+     - about 56 mW
+     - 21 mW for 14 macros at 1.5 mW each, and about 35 mW of logic; an
+       estimate until the power run
+   * - static IR drop at the workload
+     - 2.4% per rail
+     - 3% at 1.25 times the workload; static drop scales with current
+   * - SLVT share
+     - at most 28% of cells
+     - the leakage budget
+
+The cell estimate of the plan is about 53,000 placed cells: 44,000 from the
+netlist and 6,500 of repair and clock buffers, with the uBTB at about 400
+cells an entry. ``UBTB_ENTRIES`` trims an overshoot; a shortfall corrects this
+estimate, never by adding logic.

@@ -1,0 +1,152 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it. A second reading of the plan added four
+more cases (R2-1 to R2-4). Each finding below has the fix that the
+specification now carries and the test or run that covers it. Bench runs are
+named by their plusargs (``test=NAME``) in the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 32 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - DR-1
+     - high
+     - With the ``upd_`` link registered at both ends, a credit returns after
+       four cycles, so two credits carry one update every two cycles and the
+       workload cannot update every cycle.
+     - Six credited update entries: four for the round trip and two for bank
+       waits. The oldest entry whose bank is free is written first.
+     - ``test=workload`` (an update offered every cycle, accepted rate
+       checked); the round trip is stated in the interface.
+   * - DR-2
+     - high
+     - With the bank chosen by address bit 5, two threads looping in bank 0
+       make every update wait, and fetch falls to 889 blocks per 1,000 cycles.
+     - Updates write only changed entries; the measured window streams
+       updates into the bank not being read; the hold bounds the wait
+       elsewhere.
+     - ``test=workload`` prints ``blocks_per_kcycle``; ``test=one_bank``
+       checks the bounded wait and that no update is lost.
+   * - DR-3
+     - high
+     - Clocking the macros late moves their capture edge later, so their
+       50 ps input hold needs about 4,300 delay buffers.
+     - The macros are clocked about 60 ps early, so clock-to-output covers the
+       hold.
+     - Placed and routed hold at FF on the macro inputs, with the hold-buffer
+       count in the run record (clock tree run, not yet made).
+   * - DR-4
+     - high
+     - A ``tck``-clocked synchronizer cannot reset the TAP with ``tck``
+       stopped, rising-edge flops cannot give the falling-edge TDO, and a start
+       bit that powers up at 1 would run BIST on live tables.
+     - Asynchronous-assert reset synchronizer for ``trst_n``; falling-edge TDO
+       and update stages, kept out of the chains.
+     - ``test=tap_bist`` holds ``trst_n`` low with ``tck`` stopped and checks
+       the TAP state and that BIST does not start.
+   * - DR-5
+     - medium
+     - A call or return that the uBTB missed leaves the return stack one entry
+       off after the redirect, and every later return mispredicts.
+     - ``be_redir_`` carries the kind and return address; the stack applies
+       the push or pop after the restore.
+     - ``test=returns``: a missed call and a missed return, each followed by a
+       correctly predicted return.
+   * - DR-6
+     - medium
+     - With the instruction cache stalled and credits at zero, a back-end
+       redirect target cannot leave within four cycles.
+     - Two credits per thread on ``ic_`` and ``ftq_`` are kept for redirect
+       targets, and every redirect carries a flush.
+     - ``test=redirects`` asserts the four-cycle limit with credits at zero for
+       ordinary blocks.
+   * - DR-7
+     - medium
+     - A core reset alone, with updates buffered and credits out, leaves the
+       credit counts wrong, and a transfer in the first cycle after reset is
+       lost.
+     - ``rst_n`` is shared with the link partners; senders restart at zero,
+       and receivers grant credits only once their logic is ready.
+     - ``test=resets``: each domain reset alone in mid-traffic, and a transfer
+       attempted in the first cycle after each reset.
+   * - DR-8
+     - medium
+     - The macros start with random contents, so lookups read X and the
+       four-state check fails.
+     - After each core reset the BIST address counter writes zeros to every
+       row before credits are granted.
+     - ``test=resets`` checks that no credit appears during the clear; the
+       four-state Icarus run and gate-level runs from random and all-ones
+       contents follow with the netlist.
+   * - DR-9
+     - medium
+     - The outline sized from all 50,000 placed cells gives a smaller core
+       than planned, and the north row may not fit.
+     - The outline comes from the first synthesized netlist with scan flops
+       swapped in; channels shrink before a pair moves.
+     - The floorplan check in CI (utilization, aspect ratio, macro fit and
+       orientation).
+   * - DR-10
+     - medium
+     - The uBTB and return stacks need about 2,000 um2, so the next-fetch loop
+       spans about 60 um rather than 40.
+     - The loop is budgeted across 55 um at the east edge, with queue indices
+       and training outside it.
+     - Placed timing of the loop at SS in the placement run record.
+   * - DR-11
+     - medium
+     - ``UBTB_ENTRIES`` can take out about 3,200 cells but add only about 800,
+       so it cannot correct a short first synthesis.
+     - The parameter corrects an overshoot only; a shortfall corrects the
+       planned size in the specification.
+     - The first synthesis cell count and the chosen parameter in the run
+       record.
+   * - DR-12
+     - low
+     - Two redirects, or a redirect and the bank hold, meet in one cycle, and
+       only one fetch address leaves per cycle.
+     - Priority: a table redirect that has waited once, back-end redirect,
+       fresh table redirect, ordinary block; the hold never delays a redirect.
+     - ``test=redirects``, both redirects in one cycle.
+   * - R2-1
+     - medium
+     - A flush that sets the credit count back to full overfills the receiver
+       when the redirected block was the last one taken, or counts a credit
+       already on its way twice; restoring only dropped entries leaves a
+       target waiting at zero.
+     - The receiver returns the credit of each dropped entry once, through the
+       ordinary credit path, and two credits per thread stay reserved for
+       redirect targets. A target waits only after three redirects of one
+       thread with nothing freed, which is stated in the interface.
+     - ``test=credits`` and ``test=redirects``.
+   * - R2-2
+     - medium
+     - A table redirect of one thread and a back-end flush of the other need
+       the same ``ftq_redir_`` port in one cycle.
+     - The back-end flush has its own ``ftq_flush_*`` signals, and both may be
+       asserted in one cycle.
+     - ``test=redirects``.
+   * - R2-3
+     - medium
+     - Two back-end redirects in consecutive cycles push a table redirect of
+       the other thread to seven cycles.
+     - A table redirect that has waited once wins over a back-end redirect,
+       which then leaves at *R* + 3, still within four cycles. A back-end
+       redirect cancels its own thread's table redirects, so with two threads
+       neither kind waits twice.
+     - ``test=redirects``, two back-end redirects in consecutive cycles.
+   * - R2-4
+     - medium
+     - The ring port has no credit, so a message sent in the first ring cycle
+       after reset, or to a stop in reset, is lost.
+     - The ring links carry credits, granted only after the synchronized ring
+       reset ends; a message held in the stop at reset is lost, and the ring
+       reset is common to every stop.
+     - ``test=resets`` and ``test=ring``.

@@ -1,0 +1,17 @@
+// Integrated clock gate with test enable
+
+module bpu_clock_gate (
+  input  clk,
+  input  en,
+  input  test_en,
+  output gclk
+);
+
+  ICGx2_ASAP7_75t_L u_icg (
+    .CLK  (clk),
+    .ENA  (en),
+    .SE   (test_en),
+    .GCLK (gclk)
+  );
+
+endmodule

@@ -1,0 +1,28 @@
+// Two-flop synchronizer
+
+module bpu_sync #(
+  parameter WIDTH = 1,
+  parameter [WIDTH-1:0] RESET_VALUE = 0
+) (
+  input              clk,
+  input              rst_n,
+  input  [WIDTH-1:0] d,
+  output [WIDTH-1:0] q
+);
+
+  reg [WIDTH-1:0] stage1_q;
+  reg [WIDTH-1:0] stage2_q;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      stage1_q <= RESET_VALUE;
+      stage2_q <= RESET_VALUE;
+    end else begin
+      stage1_q <= d;
+      stage2_q <= stage1_q;
+    end
+  end
+
+  assign q = stage2_q;
+
+endmodule
