@@ -120,7 +120,9 @@ module bpu_nfp #(
     localparam POINTER_BITS = 5;
     localparam [POINTER_BITS-1:0] LAST_ENTRY = UBTB_ENTRIES - 1;
 
-    integer i;
+    integer lookup_entry;
+    integer train_entry;
+    integer victim_entry;
     integer t;
     genvar e;
 
@@ -253,8 +255,8 @@ module bpu_nfp #(
     reg [LOOKUP_BITS-1:0] lookup;
     always @(*) begin
         lookup = {LOOKUP_BITS{1'b0}};
-        for (i = 0; i < UBTB_ENTRIES; i = i + 1) begin
-            lookup = lookup | ({LOOKUP_BITS{match[i]}} & lookup_words[i*LOOKUP_BITS +: LOOKUP_BITS]);
+        for (lookup_entry = 0; lookup_entry < UBTB_ENTRIES; lookup_entry = lookup_entry + 1) begin
+            lookup = lookup | ({LOOKUP_BITS{match[lookup_entry]}} & lookup_words[lookup_entry*LOOKUP_BITS +: LOOKUP_BITS]);
         end
     end
 
@@ -512,16 +514,16 @@ module bpu_nfp #(
 
     always @(*) begin
         train_old = {TRAIN_BITS{1'b0}};
-        for (i = 0; i < UBTB_ENTRIES; i = i + 1) begin
-            train_old = train_old | ({TRAIN_BITS{train_match[i]}} & train_words[i*TRAIN_BITS +: TRAIN_BITS]);
+        for (train_entry = 0; train_entry < UBTB_ENTRIES; train_entry = train_entry + 1) begin
+            train_old = train_old | ({TRAIN_BITS{train_match[train_entry]}} & train_words[train_entry*TRAIN_BITS +: TRAIN_BITS]);
         end
     end
 
     always @(*) begin
         invalid_below = 1'b0;
-        for (i = 0; i < UBTB_ENTRIES; i = i + 1) begin
-            lowest_invalid[i] = invalid[i] & ~invalid_below;
-            invalid_below = invalid_below | invalid[i];
+        for (victim_entry = 0; victim_entry < UBTB_ENTRIES; victim_entry = victim_entry + 1) begin
+            lowest_invalid[victim_entry] = invalid[victim_entry] & ~invalid_below;
+            invalid_below = invalid_below | invalid[victim_entry];
         end
     end
 
