@@ -501,7 +501,8 @@ held in the stop when ``ring_rst_n`` falls is lost.
 
 With ``CTRL`` bit 0 clear every lookup misses, so fetch is sequential. With
 bit 1 clear the tables never redirect, and ``ftq_br_taken`` gives the uBTB's
-directions. With bit 2 clear a return is predicted to its stored target.
+directions. With bit 2 clear a return is predicted to its stored
+target like any other jump, and not taken when that target is out of reach.
 
 Test access port
 ----------------

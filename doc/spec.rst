@@ -64,8 +64,8 @@ An entry is 87 bits:
 
 ``tgt_hi`` places the target's bits 38:13 relative to the block start's:
 0 the same, 1 one above, 2 one below, 3 out of reach. A slot whose target is
-out of reach does not fit and is never predicted taken, except a return,
-whose target comes from the return stack. Counters are 2-bit two's complement
+out of reach does not fit and is never predicted taken, except a return
+while the return stack is enabled, whose target comes from the stack. Counters are 2-bit two's complement
 and predict taken when not negative, so 0 is weakly taken.
 
 Each cycle the block at F0 is looked up by its start address and thread. With
@@ -76,7 +76,8 @@ next fetch address is:
 #. slot 0's target, if ``br[0]`` is valid, fits and its counter is not
    negative;
 #. otherwise slot 1's target on the same terms;
-#. otherwise the jump's target, if ``jmp`` is valid and fits or is a return;
+#. otherwise the jump's target, if ``jmp`` is valid and fits, or is a return
+   while ``CTRL`` bit 2 is set;
 #. otherwise the fall-through ``{pc[38:6] + carry, pft}``.
 
 A target is ``{pc[38:13] + d, tgt_lo}`` with *d* = 0, +1 or -1. The three
@@ -444,7 +445,8 @@ by the stage in which they are valid.
        ``f0_br_offset[7:0]``, ``f0_br_fits[1:0]``, ``f0_br_taken[1:0]`` (the
        uBTB's directions), ``f0_br_target[75:0]``, ``f0_jmp_valid``,
        ``f0_jmp_offset[3:0]``, ``f0_jmp_kind[1:0]``, ``f0_jmp_target[38:1]``
-       (the return-stack top for a return), ``f0_jmp_fits``, ``f0_ft[38:1]``,
+       (the return-stack top for a return), ``f0_jmp_fits`` (the jump may be taken: it fits, or it is a return with the
+       return stack enabled), ``f0_ft[38:1]``,
        ``f0_next[38:1]``, and the checkpoint ``f0_ckpt_ghist[63:0]``,
        ``f0_ckpt_phist[15:0]`` (the full histories; the record keeps 63 and 14 bits), ``f0_ckpt_ras_ptr[3:0]``,
        ``f0_ckpt_ras_top[38:1]``

@@ -219,7 +219,7 @@ module bpu_nfp #(
             wire take1 = branch1_valid & (branch1_hi != 2'd3) & ~branch1_sign;
             wire is_call = jump_kind == 2'd1;
             wire is_return = jump_kind == 2'd2;
-            wire take_jump = jump_valid & ((jump_hi != 2'd3) | is_return);
+            wire take_jump = jump_valid & ((jump_hi != 2'd3) | (is_return & cfg_ras_en));
             wire choose0 = take0;
             wire choose1 = ~take0 & take1;
             wire choose_jump = ~take0 & ~take1 & take_jump;
@@ -333,7 +333,7 @@ module bpu_nfp #(
     assign f0_jmp_valid = hit_jump_valid;
     assign f0_jmp_offset = hit_jump_offset;
     assign f0_jmp_kind = hit_jump_kind;
-    assign f0_jmp_fits = hit_jump_hi != 2'd3;
+    assign f0_jmp_fits = (hit_jump_hi != 2'd3) | jump_from_stack;
     assign f0_jmp_target = jump_from_stack ? f0_ckpt_ras_top : {upper_bits(hit_jump_hi, ic_addr_q[38:13], pc_up, pc_down), hit_jump_lo};
     assign f0_ft = hit ? {(hit_carry ? pc_carry : ic_addr_q[38:6]), hit_pft} : {pc_boundary, 4'd0};
     assign f0_next = next_addr;

@@ -191,7 +191,7 @@ module bpu_select (
 
     // Next address from the final directions
     wire [1:0] slot_taken = direction & block_br_fits;
-    wire       jump_taken = block_jmp_valid & (block_jmp_fits | (block_jmp_kind == KIND_RETURN));
+    wire       jump_taken = block_jmp_valid & block_jmp_fits;
     wire       jump_chosen = ~slot_taken[0] & ~slot_taken[1] & jump_taken;
     wire       ends_taken = slot_taken[0] | slot_taken[1] | jump_taken;
 
