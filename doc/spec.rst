@@ -243,8 +243,13 @@ table frees its credit without taking an entry.
 
 When the oldest entry has waited ``HOLD`` cycles, the buffer asserts the hold
 for one cycle. No ordinary block is chosen in that cycle, so one cycle later
-F1 reads nothing and the write goes in. A redirect is never held back. Without
-redirects an update therefore waits at most ``HOLD`` + 3 cycles for its bank.
+F1 reads nothing and the write goes in. A redirect is never held back. Each
+hold lets one write in, and the count starts again for the next oldest entry.
+Without redirects the oldest update therefore waits at most ``HOLD`` + 3
+cycles for its bank, and a stream that reads one bank only still writes one
+update every ``HOLD`` + 2 cycles. That bound is what the hold is for. It keeps
+the fetch loss to one block in ``HOLD`` + 2 cycles in such a stream, and the
+back end sees the slower update rate as late credits.
 
 While the tables are not ready (table clear or BIST), updates still train the
 uBTB, their table writes are dropped, and their credits return.
