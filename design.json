@@ -21,28 +21,81 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "ring_clk", "period_ns": 8.0, "target_ns": 8.0},
-    {"port": "tck", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    },
+    {
+      "port": "tck",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "more_resets": [
-    {"port": "ring_rst_n", "active": "low", "sync": true},
-    {"port": "trst_n", "active": "low", "sync": false}
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": true
+    },
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "bpu_tb",
-    "files": ["model/bpu_model.sv", "tb/bpu_tb.sv"],
+    "files": [
+      "model/bpu_model.sv",
+      "tb/bpu_tb.sv"
+    ],
     "inc": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=redirects",
+      "+test=returns",
+      "+test=one_bank",
+      "+test=resets",
+      "+test=tap_bist",
+      "+test=ring",
+      "+test=credits",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/bpu_model.sv",
-  "macros": ["fakeram7_256x34", "fakeram7_256x32"],
+  "macros": [
+    "fakeram7_256x34",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/bpu_func.sdc"]},
-  "goal": {"figure": "bench_blocks_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.tcl",
+    "sdc": [
+      "constraints/bpu_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_blocks_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
