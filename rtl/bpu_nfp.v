@@ -469,9 +469,15 @@ module bpu_nfp #(
             if (select_waiting1) begin
                 waiting_valid_q[1] <= 1'b0;
             end
-            if (store_tr) begin
-                waiting_valid_q[tr_thread] <= 1'b1;
-                waiting_record_q[RECORD_BITS*tr_thread +: RECORD_BITS] <= tr_record;
+            // Written out per thread, since the slang reader in Yosys sizes a
+            // part select scaled by the thread bit too narrow.
+            if (store_tr && !tr_thread) begin
+                waiting_valid_q[0] <= 1'b1;
+                waiting_record_q[RECORD_BITS-1:0] <= tr_record;
+            end
+            if (store_tr && tr_thread) begin
+                waiting_valid_q[1] <= 1'b1;
+                waiting_record_q[2*RECORD_BITS-1:RECORD_BITS] <= tr_record;
             end
         end
     end
