@@ -1,0 +1,85 @@
+# Flow settings of bpu, by stage. Times in ps, lengths in um.
+
+# Kit
+set kit(dir) $::env(FLOW_HOME)/platforms/asap7
+set kit(site) asap7sc7p5t
+set kit(row_height) 0.270
+set kit(site_width) 0.054
+set kit(macros) {fakeram7_256x34 fakeram7_256x32}
+set kit(threads) 4
+
+# LVT comes first: it gives the flops, clock buffers and ties. SLVT is only
+# for the paths that need it, and the project check holds it to 28% of cells.
+set kit(vt) {L SL}
+set kit(corner) SS
+
+# Synthesis
+set synth(top) bpu
+set synth(clock_period) 1111
+set synth(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
+set synth(vt) {L}
+set synth(tie_high) {TIEHIx1_ASAP7_75t_L H}
+set synth(tie_low) {TIELOx1_ASAP7_75t_L L}
+set synth(driver) BUFx2_ASAP7_75t_L
+set synth(load) 3.9
+
+# Scan
+set scan(chains) 16
+set scan(flop_map) {
+  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+}
+set scan(lockup_latch) DLLx1_ASAP7_75t_L
+set scan(head_chains) {ring_clk 0 tck 1}
+
+# Floorplan: outline
+set floorplan(utilization) 0.53
+set floorplan(aspect_ratio) 1.6
+set floorplan(core_margin) 1.08
+
+# Floorplan: regions, west to east
+set floorplan(west_strip) 20.0
+set floorplan(east_region) 55.0
+set floorplan(channel) 8.0
+set floorplan(channel_min) 6.0
+set floorplan(macro_halo) 1.0
+set floorplan(north_tables) {1 2 3 4}
+set floorplan(south_tables) {5 6 base}
+
+# Floorplan: pins by edge
+set floorplan(pins_west) {be_* upd_*}
+set floorplan(pins_east) {ic_* ftq_*}
+set floorplan(pins_north) {clk rst_n}
+set floorplan(pins_south) {ring_* tck tms tdi tdo trst_n scan_* test_mode}
+set floorplan(pin_layers_side) {M4 M6}
+set floorplan(pin_layers_top) {M5 M7}
+
+# Floorplan: taps
+set floorplan(tap_cell) TAPCELL_ASAP7_75t_L
+set floorplan(tap_distance) 25.0
+
+# Power grid
+set pdn(rail_layers) {M1 M2}
+set pdn(strap_layer) M5
+set pdn(strap_width) 0.12
+set pdn(strap_spacing) 0.072
+set pdn(strap_pitch) 2.16
+set pdn(strap_offset) 0.3
+set pdn(mesh_layers) {M8 M9}
+set pdn(mesh_width) 1.6
+set pdn(mesh_pitch) 12.8
+set pdn(mesh_cut_pitch) 0.114
+
+# Routing layers
+set route(signal_layers) {M2 M7}
+set route(clock_layers) {M4 M7}
+set route(power_layers) {M8 M9}
+
+# Global placement
+set place(density) 0.62
+set place(overflow) 0.10
+
+# Placement repair: 1047 ps of room at the registers less the 870 ps budget
+# of path delay at placement
+set place(setup_margin) 180

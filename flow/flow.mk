@@ -1,0 +1,57 @@
+# Flow stages of bpu. A stage runs again when the content of its inputs
+# changes: each has a hash file that is rewritten only when the hash moves.
+
+FLOW_BUILD ?= build/flow
+export FLOW_BUILD
+export FLOW_HOME ?= /opt/orfs/flow
+DESIGN_FILES ?= $(shell jq -r '.files[]' design.json)
+export DESIGN_FILES
+
+OPENROAD = openroad -no_init -no_splash -exit
+CONSTRAINTS = $(wildcard constraints/*.sdc)
+
+SYNTH_INPUTS = design.json $(DESIGN_FILES) flow/synth.tcl
+FLOORPLAN_INPUTS = $(FLOW_BUILD)/1_synth.v flow/lib.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(CONSTRAINTS)
+PLACE_INPUTS = $(FLOW_BUILD)/2_floorplan.odb flow/lib.tcl flow/place.tcl flow/scan_stitch.tcl flow/image.py $(CONSTRAINTS)
+
+# hash FILE, INPUTS, SETTINGS
+define hash
+	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
+	@{ md5sum $(2); tclsh flow/settings.tcl $(3); } | md5sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# run STAGE, COMMAND: log the stage and record its run time
+define run
+	@echo "== $(1)"
+	@start=$$(date +%s); set -o pipefail; $(2) 2>&1 | tee $(FLOW_BUILD)/logs/$(1).log; status=$$?; \
+	  echo "$(1) $$(( $$(date +%s) - start )) s" >> $(FLOW_BUILD)/reports/runtime.txt; exit $$status
+endef
+
+.PHONY: synth floorplan place FORCE
+
+synth: $(FLOW_BUILD)/1_synth.v
+floorplan: $(FLOW_BUILD)/2_floorplan.odb
+place: $(FLOW_BUILD)/3_place.odb
+
+$(FLOW_BUILD)/synth.hash: FORCE
+	$(call hash,$@,$(SYNTH_INPUTS),kit synth)
+
+$(FLOW_BUILD)/floorplan.hash: $(FLOW_BUILD)/1_synth.v FORCE
+	$(call hash,$@,$(FLOORPLAN_INPUTS),kit scan floorplan pdn)
+
+$(FLOW_BUILD)/place.hash: $(FLOW_BUILD)/2_floorplan.odb FORCE
+	$(call hash,$@,$(PLACE_INPUTS),kit synth scan floorplan route place)
+
+$(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/synth.hash
+	$(call run,1_synth,yosys -q -l $(FLOW_BUILD)/logs/1_synth.yosys.log -c flow/synth.tcl)
+	@awk '/ cells$$/ {print "synthesized cells:", $$1; exit}' $(FLOW_BUILD)/reports/synth_stat.txt
+
+$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/floorplan.hash
+	$(call run,2_floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+$(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/place.hash
+	$(call run,3_place,$(OPENROAD) flow/place.tcl)
+	klayout -b -r flow/image.py -rd def_file=$(FLOW_BUILD)/3_place.def -rd png_file=$(FLOW_BUILD)/reports/3_place.png
+
+FORCE:
