@@ -11,7 +11,7 @@
 package bpu_model_pkg;
 
   // Equal to the RTL's UBTB_ENTRIES
-  localparam int UBTB_ENTRIES = 24;
+  localparam int UBTB_ENTRIES = 26;
   localparam int TABLE_KEYS = 7 * 2 * 256;
   localparam int BASE_TABLE = 6;
 

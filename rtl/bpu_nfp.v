@@ -7,7 +7,7 @@
 // F0 is then chosen from the waiting table redirects, the back-end redirect,
 // the fresh table redirect and an ordinary block of each eligible thread.
 module bpu_nfp #(
-    parameter UBTB_ENTRIES = 24
+    parameter UBTB_ENTRIES = 26
 ) (
     input          clk,
     input          rst_n,
