@@ -1,0 +1,30 @@
+Runs
+====
+
+Each row is one run of the flow from a clean build folder, named by the
+commit whose files it ran. Timing is at SS in func mode with 5% OCV and 35 ps
+of setup uncertainty; placement timing uses ideal clocks and estimated wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - 01
+     - 853beb3
+     - global placement
+     - 0 (worst +177)
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 6,880 at the floorplan
+     - `01_placement.rst`
