@@ -5,17 +5,19 @@ The plan was reviewed against the requirements before design work, by
 working concrete cases through it. A second reading of the plan added four
 more cases (R2-1 to R2-4). Each finding below has the fix that the
 specification now carries and the test or run that covers it. Bench runs are
-named by their plusargs (``test=NAME``) in the top-level testbench.
+named by their plusargs (``test=NAME``) in the top-level testbench, and the
+last column says whether the covering test or run is in place.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 7 32 30 25
+   :widths: 6 7 30 28 20 9
 
    * - id
      - severity
      - failing case
      - fix, or reason for none
      - covered by
+     - status
    * - DR-1
      - high
      - With the ``upd_`` link registered at both ends, a credit returns after
@@ -25,6 +27,7 @@ named by their plusargs (``test=NAME``) in the top-level testbench.
        waits. The oldest entry whose bank is free is written first.
      - ``test=workload`` (an update offered every cycle, accepted rate
        checked); the round trip is stated in the interface.
+     - in place
    * - DR-2
      - high
      - With the bank chosen by address bit 5, two threads looping in bank 0
@@ -34,6 +37,7 @@ named by their plusargs (``test=NAME``) in the top-level testbench.
        elsewhere.
      - ``test=workload`` prints ``blocks_per_kcycle``; ``test=one_bank``
        checks the bounded wait and that no update is lost.
+     - in place
    * - DR-3
      - high
      - Clocking the macros late moves their capture edge later, so their
@@ -42,6 +46,7 @@ named by their plusargs (``test=NAME``) in the top-level testbench.
        hold.
      - Placed and routed hold at FF on the macro inputs, with the hold-buffer
        count in the run record (clock tree run, not yet made).
+     - open: needs the clock tree
    * - DR-4
      - high
      - A ``tck``-clocked synchronizer cannot reset the TAP with ``tck``
@@ -51,6 +56,7 @@ named by their plusargs (``test=NAME``) in the top-level testbench.
        and update stages, kept out of the chains.
      - ``test=tap_bist`` holds ``trst_n`` low with ``tck`` stopped and checks
        the TAP state and that BIST does not start.
+     - in place
    * - DR-5
      - medium
      - A call or return that the uBTB missed leaves the return stack one entry
@@ -59,6 +65,7 @@ named by their plusargs (``test=NAME``) in the top-level testbench.
        the push or pop after the restore.
      - ``test=returns``: a missed call and a missed return, each followed by a
        correctly predicted return.
+     - in place
    * - DR-6
      - medium
      - With the instruction cache stalled and credits at zero, a back-end
@@ -67,6 +74,7 @@ named by their plusargs (``test=NAME``) in the top-level testbench.
        targets, and every redirect carries a flush.
      - ``test=redirects`` asserts the four-cycle limit with credits at zero for
        ordinary blocks.
+     - in place
    * - DR-7
      - medium
      - A core reset alone, with updates buffered and credits out, leaves the
@@ -76,6 +84,7 @@ named by their plusargs (``test=NAME``) in the top-level testbench.
        and receivers grant credits only once their logic is ready.
      - ``test=resets``: each domain reset alone in mid-traffic, and a transfer
        attempted in the first cycle after each reset.
+     - in place
    * - DR-8
      - medium
      - The macros start with random contents, so lookups read X and the
@@ -85,6 +94,7 @@ named by their plusargs (``test=NAME``) in the top-level testbench.
      - ``test=resets`` checks that no credit appears during the clear; the
        four-state Icarus run and gate-level runs from random and all-ones
        contents follow with the netlist.
+     - RTL check in place; netlist runs open
    * - DR-9
      - medium
      - The outline sized from all 50,000 placed cells gives a smaller core
@@ -93,6 +103,7 @@ named by their plusargs (``test=NAME``) in the top-level testbench.
        swapped in; channels shrink before a pair moves.
      - The floorplan check in CI (utilization, aspect ratio, macro fit and
        orientation).
+     - in place
    * - DR-10
      - medium
      - The uBTB and return stacks need about 2,000 um2, so the next-fetch loop
@@ -100,6 +111,7 @@ named by their plusargs (``test=NAME``) in the top-level testbench.
      - The loop is budgeted across 55 um at the east edge, with queue indices
        and training outside it.
      - Placed timing of the loop at SS in the placement run record.
+     - in place (run 01)
    * - DR-11
      - medium
      - ``UBTB_ENTRIES`` can take out about 3,200 cells but add only about 800,
@@ -108,6 +120,7 @@ named by their plusargs (``test=NAME``) in the top-level testbench.
        planned size in the specification.
      - The first synthesis cell count and the chosen parameter in the run
        record.
+     - in place (run 01)
    * - DR-12
      - low
      - Two redirects, or a redirect and the bank hold, meet in one cycle, and
@@ -115,6 +128,7 @@ named by their plusargs (``test=NAME``) in the top-level testbench.
      - Priority: a table redirect that has waited once, back-end redirect,
        fresh table redirect, ordinary block; the hold never delays a redirect.
      - ``test=redirects``, both redirects in one cycle.
+     - in place
    * - R2-1
      - medium
      - A flush that sets the credit count back to full overfills the receiver
@@ -126,6 +140,7 @@ named by their plusargs (``test=NAME``) in the top-level testbench.
        redirect targets. A target waits only after three redirects of one
        thread with nothing freed, which is stated in the interface.
      - ``test=credits`` and ``test=redirects``.
+     - in place
    * - R2-2
      - medium
      - A table redirect of one thread and a back-end flush of the other need
@@ -133,6 +148,7 @@ named by their plusargs (``test=NAME``) in the top-level testbench.
      - The back-end flush has its own ``ftq_flush_*`` signals, and both may be
        asserted in one cycle.
      - ``test=redirects``.
+     - in place
    * - R2-3
      - medium
      - Two back-end redirects in consecutive cycles push a table redirect of
@@ -142,6 +158,7 @@ named by their plusargs (``test=NAME``) in the top-level testbench.
        redirect cancels its own thread's table redirects, so with two threads
        neither kind waits twice.
      - ``test=redirects``, two back-end redirects in consecutive cycles.
+     - in place
    * - R2-4
      - medium
      - The ring port has no credit, so a message sent in the first ring cycle
@@ -150,3 +167,4 @@ named by their plusargs (``test=NAME``) in the top-level testbench.
        reset ends; a message held in the stop at reset is lost, and the ring
        reset is common to every stop.
      - ``test=resets`` and ``test=ring``.
+     - in place
