@@ -128,8 +128,9 @@ proc ports_matching {patterns} {
 set die_x1 [expr {$core_x1 + $margin}]
 set_io_pin_constraint -pin_names [ports_matching $floorplan(pins_west)] -region left:*
 set_io_pin_constraint -pin_names [ports_matching $floorplan(pins_east)] -region right:*
+# clk and rst_n enter well inside the east region's span, clear of its edge
 set_io_pin_constraint -pin_names [ports_matching $floorplan(pins_north)] \
-  -region top:[format %.3f-%.3f $zone_x1 $die_x1]
+  -region top:[format %.3f-%.3f [expr {$zone_x1 + 10.0}] [expr {$die_x1 - 10.0}]]
 set_io_pin_constraint -pin_names [ports_matching $floorplan(pins_south)] \
   -region bottom:[format %.3f-%.3f [expr {$south_end + $halo}] $zone_x1]
 place_pins -hor_layers $floorplan(pin_layers_side) -ver_layers $floorplan(pin_layers_top)
