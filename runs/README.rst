@@ -28,3 +28,13 @@ of setup uncertainty; placement timing uses ideal clocks and estimated wires.
      - not routed
      - 6,880 at the floorplan
      - `01_placement.rst`
+   * - 02
+     - 3edd1f4
+     - global placement
+     - 0 (worst +176)
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 6,989 at the floorplan
+     - `02_placement.rst`
