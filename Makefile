@@ -5,7 +5,8 @@ SIGNOFF = signoff run signoff/bpu.toml
 
 include flow/flow.mk
 
-.PHONY: ci signoff-early check-floorplan test-check-floorplan clean-flow
+.PHONY: ci signoff-early check-floorplan test-check-floorplan clean-flow signoff views \
+  xcheck test-xcheck scan-shift test-scan-shift bist-netlist
 
 # Continuous integration: the sources, bench and mutants, the flow through
 # global placement, the constraints on the placed design, and the floorplan
@@ -15,6 +16,7 @@ ci:
 	$(MAKE) place
 	$(MAKE) signoff-early
 	$(MAKE) check-floorplan test-check-floorplan
+	$(MAKE) xcheck test-xcheck scan-shift
 
 signoff-early: $(FLOW_BUILD)/3_place.odb
 	$(SIGNOFF) --early $(FLOW_BUILD)/3_place.odb
@@ -34,3 +36,43 @@ test-check-floorplan: $(FLOW_BUILD)/3_place.odb
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)
+
+# Four-state run of the RTL; the faulty copy must fail on unknown outputs
+xcheck:
+	scripts/xcheck.sh
+
+test-xcheck:
+	scripts/xcheck.sh fault | grep -q "^XCHECK FAIL: [0-9]* cycles"
+	@echo "four-state check fails as it should on a register without reset"
+
+# Scan shift and memory BIST on the newest netlist of the flow
+scan-shift: $(FLOW_BUILD)/3_place.odb
+	scripts/scan_shift.sh
+
+test-scan-shift: $(FLOW_BUILD)/3_place.odb
+	scripts/scan_shift.sh test
+
+bist-netlist: $(FLOW_BUILD)/3_place.odb
+	scripts/bist_netlist.sh
+
+# Every stage to GDS, the sign-off run in all groups, then the project's own
+# checks. Each check runs even when an earlier one fails, and the target
+# fails at the end if any did.
+OWN_CHECKS = scripts/scan_shift.sh scripts/bist_netlist.sh
+signoff: final
+	@failed=""; \
+	$(SIGNOFF) -j 8 --out build/signoff/bpu || failed="$$failed signoff"; \
+	scripts/xcheck.sh || failed="$$failed xcheck"; \
+	$(OPENROAD) scripts/clock_report.tcl || failed="$$failed clock_report"; \
+	CHECK_DB=$(FLOW_BUILD)/5_route.odb $(OPENROAD) scripts/check_floorplan.tcl || failed="$$failed check_floorplan"; \
+	for check in $(OWN_CHECKS); do $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
+	echo "sign-off and the project's checks passed"
+
+# Hand-off views: GDS, LEF, netlist, an SDC per mode, and Liberty and SPEF
+# per corner, each corner in a session of its own
+VIEWS = lef netlist sdc-func sdc-shift sdc-capture sdc-mbist lib-SS lib-FF
+views: final
+	mkdir -p build/views
+	cp $(FLOW_BUILD)/6_final.gds build/views/bpu.gds
+	for view in $(VIEWS); do VIEW=$$view $(OPENROAD) flow/views.tcl > build/views/$$view.log 2>&1 || { tail -20 build/views/$$view.log; exit 1; }; done

@@ -48,8 +48,11 @@ if {$sdc_mode eq "mbist"} {
   set_case_analysis 0 [get_pins u_mbist.select_q_reg/QN]
 }
 
-# Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# Drivers and loads. The hand-off timing views are written without the
+# drivers, since the model would count them into every arc.
+if {![info exists ::sdc_without_drivers] || !$::sdc_without_drivers} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # Port budgets against the mean clock arrival at the registers
@@ -79,18 +82,16 @@ set scan_inputs [lsearch -all -inline -not -exact $scan_inputs $test_scan_input]
 if {$shift_mode} {
   # Shift: the tester drives every pin from one 50 MHz timing set
   set half [expr {$core_period / 2.0}]
-  set_input_delay -max $half {*}$core_clock [get_ports {rst_n}]
-  set_input_delay -min 0 {*}$core_clock [get_ports {rst_n}]
   set_input_delay -max $half {*}$core_clock [concat $west_inputs $east_inputs $scan_inputs]
   set_input_delay -min 0 {*}$core_clock [concat $west_inputs $east_inputs $scan_inputs]
   set_output_delay -max $half {*}$core_clock [concat $west_outputs $east_outputs $scan_outputs]
   set_output_delay -min 0 {*}$core_clock [concat $west_outputs $east_outputs $scan_outputs]
-  set_input_delay -max $half {*}$ring_clock [concat $ring_inputs $ring_scan_input [get_ports {ring_rst_n ring_stop_id[*]}]]
-  set_input_delay -min 0 {*}$ring_clock [concat $ring_inputs $ring_scan_input [get_ports {ring_rst_n ring_stop_id[*]}]]
+  set_input_delay -max $half {*}$ring_clock [concat $ring_inputs $ring_scan_input]
+  set_input_delay -min 0 {*}$ring_clock [concat $ring_inputs $ring_scan_input]
   set_output_delay -max $half {*}$ring_clock $ring_outputs
   set_output_delay -min 0 {*}$ring_clock $ring_outputs
-  set_input_delay -max $half {*}$test_clock [concat $test_inputs $test_scan_input [get_ports trst_n]]
-  set_input_delay -min 0 {*}$test_clock [concat $test_inputs $test_scan_input [get_ports trst_n]]
+  set_input_delay -max $half {*}$test_clock [concat $test_inputs $test_scan_input]
+  set_input_delay -min 0 {*}$test_clock [concat $test_inputs $test_scan_input]
 } else {
   # West edge: the distant back end
   set_input_delay -max 560 {*}$core_clock $west_inputs
@@ -126,16 +127,23 @@ if {$shift_mode} {
 set_output_delay -max [expr {$test_period / 2.0}] {*}$test_clock -clock_fall [get_ports tdo]
 set_output_delay -min 0 {*}$test_clock -clock_fall [get_ports tdo]
 
-if {!$shift_mode} {
-  # Resets, trst_n and the tied-off stop number are asynchronous. Each gets
-  # an arrival at its domain's clock edge only so that the timer traces it,
-  # and one core period bounds it from there.
-  set_input_delay 0 {*}$core_clock [get_ports rst_n]
-  set_input_delay 0 {*}$ring_clock [get_ports {ring_rst_n ring_stop_id[*]}]
-  set_input_delay 0 {*}$test_clock [get_ports trst_n]
-  set_max_delay 1111 -ignore_clock_latency -from $asynchronous_inputs
-  set_false_path -hold -from $asynchronous_inputs
+# Resets, trst_n and the tied-off stop number are asynchronous in every
+# mode. Each gets an arrival at its clock's source edge only so that the
+# timer traces it, and one core period bounds it from there. The source
+# edge, not the registers' mean arrival, because the bound ignores clock
+# latency and would otherwise lose the whole tree.
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock ring_clk [get_ports {ring_rst_n ring_stop_id[*]}]
+set_input_delay 0 -clock tck [get_ports trst_n]
+set_max_delay 1111 -ignore_clock_latency -from $asynchronous_inputs
+set_false_path -hold -from $asynchronous_inputs
 
+if {$shift_mode} {
+  # CTRL and HOLD enter core synchronizers. In shift scan_en selects SI, so
+  # their D inputs capture nothing and only setup is timed there. Scan chain
+  # 0 crosses the same clocks at its lockup latch, which keeps its hold check.
+  set_false_path -hold -from [get_clocks ring_clk] -to [get_pins {u_cfg_sync.stage1_q*_reg/D}]
+} else {
   # CTRL and HOLD cross from the ring into core synchronizers. Scan chain 0
   # crosses the same way at its lockup latch, a path that these modes leave
   # unused.

@@ -6,7 +6,7 @@ set kit(site) asap7sc7p5t
 set kit(row_height) 0.270
 set kit(site_width) 0.054
 set kit(macros) {fakeram7_256x34 fakeram7_256x32}
-set kit(threads) 4
+set kit(threads) 8
 
 # LVT comes first: it gives the flops, clock buffers and ties. SLVT is only
 # for the paths that need it, and the project check holds it to 28% of cells.
@@ -71,6 +71,10 @@ set pdn(mesh_width) 1.6
 set pdn(mesh_pitch) 12.8
 set pdn(mesh_cut_pitch) 0.114
 
+# The stack from M5 to M8 spaces its V6 cuts 34 nm apart by default, where
+# the rules want 45: a 78 nm pitch keeps 46.
+set pdn(stack_cut_pitch) {0.078 0.078}
+
 # Routing layers
 set route(signal_layers) {M2 M7}
 set route(clock_layers) {M4 M7}
@@ -83,3 +87,37 @@ set place(overflow) 0.10
 # Placement repair: 1047 ps of room at the registers less the 870 ps budget
 # of path delay at placement
 set place(setup_margin) 180
+
+# Clock tree: BUFx12 branches on M5, sinks in clusters of 20 within 40 um
+set cts(root_buffer) BUFx24_ASAP7_75t_L
+set cts(buffers) {BUFx12_ASAP7_75t_L}
+set cts(wire_layer) M5
+set cts(cluster_size) 20
+set cts(cluster_diameter) 40
+
+# Macros clocked 60 ps ahead of the registers at the slow corner. The
+# buffer delay and wire delay only rank the tree nets to try.
+set cts(macro_lead) 60
+set cts(macro_buffer) BUFx4f_ASAP7_75t_L
+set cts(macro_buffer_delay) 20
+set cts(wire_delay_per_um) 0.3
+
+# Repair after the tree: the margins cover the step to routed parasitics.
+# Hold takes the delay cells, which the synthesis list bars.
+set cts(setup_margin) 30
+set cts(hold_margin) 5
+set cts(hold_cells) {*/HB*xp67_ASAP7_75t_L}
+
+# Global route: the platform's capacity reduction on every layer, and repair
+# margins that cover the step to extracted parasitics
+set global_routing(layer_adjustment) 0.25
+set global_routing(congestion_iterations) 30
+set global_routing(setup_margin) 15
+set global_routing(hold_margin) 5
+
+# Detailed route
+set detailed_routing(end_iteration) 64
+
+# Fill: both Vt's fillers, since the placer fills beside each cell with its
+# own implant
+set fill(cells) {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

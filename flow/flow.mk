@@ -13,6 +13,10 @@ CONSTRAINTS = $(wildcard constraints/*.sdc)
 SYNTH_INPUTS = design.json $(DESIGN_FILES) flow/synth.tcl
 FLOORPLAN_INPUTS = $(FLOW_BUILD)/1_synth.v flow/lib.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(CONSTRAINTS)
 PLACE_INPUTS = $(FLOW_BUILD)/2_floorplan.odb flow/lib.tcl flow/place.tcl flow/scan_stitch.tcl flow/image.py $(CONSTRAINTS)
+CTS_INPUTS = $(FLOW_BUILD)/3_place.odb flow/lib.tcl flow/cts.tcl $(CONSTRAINTS)
+GRT_INPUTS = $(FLOW_BUILD)/4_cts.odb flow/lib.tcl flow/global_route.tcl $(CONSTRAINTS)
+ROUTE_INPUTS = $(FLOW_BUILD)/5_1_grt.odb flow/lib.tcl flow/route.tcl
+FINAL_INPUTS = $(FLOW_BUILD)/5_route.odb flow/lib.tcl flow/final.tcl flow/gds.py
 
 # hash FILE, INPUTS, SETTINGS
 define hash
@@ -28,11 +32,15 @@ define run
 	  echo "$(1) $$(( $$(date +%s) - start )) s" >> $(FLOW_BUILD)/reports/runtime.txt; exit $$status
 endef
 
-.PHONY: synth floorplan place FORCE
+.PHONY: synth floorplan place cts grt route final FORCE
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 place: $(FLOW_BUILD)/3_place.odb
+cts: $(FLOW_BUILD)/4_cts.odb
+grt: $(FLOW_BUILD)/5_1_grt.odb
+route: $(FLOW_BUILD)/5_route.odb
+final: $(FLOW_BUILD)/6_final.gds
 
 $(FLOW_BUILD)/synth.hash: FORCE
 	$(call hash,$@,$(SYNTH_INPUTS),kit synth)
@@ -42,6 +50,18 @@ $(FLOW_BUILD)/floorplan.hash: $(FLOW_BUILD)/1_synth.v FORCE
 
 $(FLOW_BUILD)/place.hash: $(FLOW_BUILD)/2_floorplan.odb FORCE
 	$(call hash,$@,$(PLACE_INPUTS),kit synth scan floorplan route place)
+
+$(FLOW_BUILD)/cts.hash: $(FLOW_BUILD)/3_place.odb FORCE
+	$(call hash,$@,$(CTS_INPUTS),kit synth cts route)
+
+$(FLOW_BUILD)/grt.hash: $(FLOW_BUILD)/4_cts.odb FORCE
+	$(call hash,$@,$(GRT_INPUTS),kit synth cts route global_routing)
+
+$(FLOW_BUILD)/route.hash: $(FLOW_BUILD)/5_1_grt.odb FORCE
+	$(call hash,$@,$(ROUTE_INPUTS),kit route detailed_routing)
+
+$(FLOW_BUILD)/final.hash: $(FLOW_BUILD)/5_route.odb FORCE
+	$(call hash,$@,$(FINAL_INPUTS),kit fill)
 
 $(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/synth.hash
 	$(call run,1_synth,yosys -q -l $(FLOW_BUILD)/logs/1_synth.yosys.log -c flow/synth.tcl)
@@ -53,5 +73,19 @@ $(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/floorplan.hash
 $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/place.hash
 	$(call run,3_place,$(OPENROAD) flow/place.tcl)
 	klayout -b -r flow/image.py -rd def_file=$(FLOW_BUILD)/3_place.def -rd png_file=$(FLOW_BUILD)/reports/3_place.png
+
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/cts.hash
+	$(call run,4_cts,$(OPENROAD) flow/cts.tcl)
+
+$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/grt.hash
+	$(call run,5_1_grt,$(OPENROAD) flow/global_route.tcl)
+
+$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/route.hash
+	$(call run,5_route,$(OPENROAD) flow/route.tcl)
+
+# The final database and DEF, then the GDS streamed from that DEF
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/final.hash
+	$(call run,6_final,$(OPENROAD) flow/final.tcl)
+	$(call run,6_gds,klayout -b -r flow/gds.py -rd def_file=$(FLOW_BUILD)/6_final.def -rd gds_file=$@)
 
 FORCE:

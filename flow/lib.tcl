@@ -49,6 +49,20 @@ proc load_stage {name} {
   read_db $build/$name.odb
 }
 
+# Slow and fast corners in one session, for the repairs from the clock tree
+# on. The macros have a typical view only, which both corners take.
+proc load_stage_corners {name} {
+  global build kit
+  source $kit(dir)/liberty_suppressions.tcl
+  define_corners slow fast
+  foreach {corner kit_corner} {slow SS fast FF} {
+    foreach lib [corner_libraries $kit_corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_db $build/$name.odb
+}
+
 proc save_stage {name} {
   global build
   write_db $build/$name.odb
@@ -104,6 +118,57 @@ proc check_supplies {args} {
   foreach net {VDD VSS} {
     check_power_grid -net $net {*}$args
   }
+}
+
+# Worst setup at the slow corner and hold at the fast one, then the totals
+proc report_stage_timing {file} {
+  set report [open $file w]
+  foreach {corner side} {slow max fast min} {
+    set paths [sta::redirect_string_begin]
+    report_checks -path_delay $side -scenes $corner -group_path_count 1 -format end
+    set paths [sta::redirect_string_end]
+    puts $report "== $corner $side"
+    puts $report $paths
+  }
+  close $report
+  report_tns >> $file
+  report_wns >> $file
+  report_worst_slack -max >> $file
+  report_worst_slack -min >> $file
+}
+
+# Hold buffers in all, and those in front of the macros' inputs (appended)
+proc report_hold_buffers {file} {
+  set block [ord::get_db_block]
+  set total 0
+  foreach inst [$block getInsts] {
+    incr total [string match hold* [$inst getName]]
+  }
+  set at_macros {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      while {[$iterm isInputSignal] && $net ne "NULL"} {
+        set driver ""
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal] && [string match hold* [[$other getInst] getName]]} {
+            set driver [$other getInst]
+          }
+        }
+        if {$driver eq ""} {
+          break
+        }
+        dict set at_macros [$driver getName] 1
+        set net [[$driver findITerm A] getNet]
+      }
+    }
+  }
+  set report [open $file a]
+  puts $report "hold buffers: $total, of which [dict size $at_macros] on macro inputs"
+  close $report
 }
 
 proc elapsed {start} {

@@ -21,7 +21,7 @@ foreach layer $pdn(mesh_layers) {
 }
 add_pdn_connect -grid core -layers $pdn(rail_layers)
 add_pdn_connect -grid core -layers [list [lindex $pdn(rail_layers) end] $pdn(strap_layer)]
-add_pdn_connect -grid core -layers [list $pdn(strap_layer) $horizontal]
+add_pdn_connect -grid core -layers [list $pdn(strap_layer) $horizontal] -cut_pitch $pdn(stack_cut_pitch)
 add_pdn_connect -grid core -layers $pdn(mesh_layers) -cut_pitch $pdn(mesh_cut_pitch)
 
 # Macros: their M4 pins up to the M5 straps that cross them

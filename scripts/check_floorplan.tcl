@@ -265,6 +265,7 @@ proc driver_root {iterm} {
   }
 }
 
+# Hold repair puts buffers and delay cells (HB) on the chains
 proc next_on_chain {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -272,7 +273,7 @@ proc next_on_chain {net} {
     set inst [$iterm getInst]
     if {$pin eq "SI" || ($pin eq "D" && [string match scan_lockup_* [$inst getName]])} {
       lappend found $inst
-    } elseif {$pin eq "A" && [string match BUF* [[$inst getMaster] getName]]} {
+    } elseif {$pin eq "A" && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
       lappend found {*}[next_on_chain [[$inst findITerm Y] getNet]]
     }
   }
@@ -284,7 +285,7 @@ proc buffered {net} {
   set nets [list $net]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[[$iterm getMTerm] getName] eq "A" && [string match BUF* [[$inst getMaster] getName]]} {
+    if {[[$iterm getMTerm] getName] eq "A" && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
       lappend nets {*}[buffered [[$inst findITerm Y] getNet]]
     }
   }

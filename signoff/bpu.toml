@@ -18,6 +18,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement, by location"
 
+# Static drop over the sustained workload's window. The bumps sit at a 50 um
+# pitch, VDD and VSS alternating in a checkerboard centred on the die, with
+# VDD at the centre, and feed the M9 straps of their net under a 16 um pad:
+# one point every 3 um along each strap under the pad.
+[power]
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+sources.VDD = [["M9", 45.880, 5.020], ["M9", 45.880, 8.020], ["M9", 45.880, 11.020], ["M9", 45.880, 14.020], ["M9", 45.880, 17.020], ["M9", 45.880, 105.020], ["M9", 45.880, 108.020], ["M9", 45.880, 111.020], ["M9", 45.880, 114.020], ["M9", 45.880, 117.020], ["M9", 97.080, 55.020], ["M9", 97.080, 58.020], ["M9", 97.080, 61.020], ["M9", 97.080, 64.020], ["M9", 97.080, 67.020], ["M9", 148.280, 5.020], ["M9", 148.280, 8.020], ["M9", 148.280, 11.020], ["M9", 148.280, 14.020], ["M9", 148.280, 17.020], ["M9", 148.280, 105.020], ["M9", 148.280, 108.020], ["M9", 148.280, 111.020], ["M9", 148.280, 114.020], ["M9", 148.280, 117.020]]
+sources.VSS = [["M9", 55.480, 55.020], ["M9", 55.480, 58.020], ["M9", 55.480, 61.020], ["M9", 55.480, 64.020], ["M9", 55.480, 67.020], ["M9", 42.680, 55.020], ["M9", 42.680, 58.020], ["M9", 42.680, 61.020], ["M9", 42.680, 64.020], ["M9", 42.680, 67.020], ["M9", 93.880, 5.020], ["M9", 93.880, 8.020], ["M9", 93.880, 11.020], ["M9", 93.880, 14.020], ["M9", 93.880, 17.020], ["M9", 93.880, 105.020], ["M9", 93.880, 108.020], ["M9", 93.880, 111.020], ["M9", 93.880, 114.020], ["M9", 93.880, 117.020], ["M9", 145.080, 55.020], ["M9", 145.080, 58.020], ["M9", 145.080, 61.020], ["M9", 145.080, 64.020], ["M9", 145.080, 67.020]]
+
 # Modes, as the specification's mode table gives them
 [[mode]]
 name = "func"

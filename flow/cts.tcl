@@ -1,0 +1,221 @@
+# Clock trees of bpu, then setup and hold repair at the slow and fast corners.
+# The trees are built on the registers alone. The macros are then hung on the
+# clk tree at a point about 60 ps earlier than the registers, so that their
+# 50 ps input hold is met by the clock rather than by delay buffers.
+
+source flow/lib.tcl
+set start [clock milliseconds]
+load_stage_corners 3_place
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+read_constraints func
+set_wire_parasitics
+set_dont_use $synth(dont_use)
+set_routing_layers -signal [join $route(signal_layers) -] -clock [join $route(clock_layers) -]
+
+# The kit estimates clock wires at 51 mohm/um, but the trunks are routed on
+# M5, which has 19.
+set_wire_rc -clock -layer $cts(wire_layer)
+
+# Macros off the tree until it is built
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros [$inst getName]
+    [$inst findITerm clk] disconnect
+  }
+}
+
+# Trees of clk, ring_clk and tck
+set step [clock milliseconds]
+clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) \
+  -sink_clustering_enable -sink_clustering_size $cts(cluster_size) \
+  -sink_clustering_max_diameter $cts(cluster_diameter) -repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+puts "clock tree: [elapsed $step]"
+
+# Latency of one clock pin at the slow corner, in ps, midway between its
+# early and late arrival
+proc pin_latency {pin} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[get_pins $pin] vertices] 0]
+  set times [::clock_arrival::at_vertex $vertex rise]
+  return [expr {1e12 * [dict get $times clk slow]}]
+}
+
+proc register_mean {} {
+  lassign [::clock_arrival::measure clk] name pins means
+  return [expr {1e12 * [dict get $means slow]}]
+}
+
+# Nets of the clk tree above the registers, with the arrival at their driver.
+# Nets behind clock gates are left out, since their enable would gate the
+# macros too.
+proc tree_nets {} {
+  set block [ord::get_db_block]
+  set found {}
+  set pending [list [[$block findBTerm clk] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver ne ""} {
+      set name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+      lappend found [list $net [pin_latency $name] $driver]
+    }
+    # Dummy loads of the tree builder drive nothing
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        set output [[[$iterm getInst] findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc distance {iterm x y} {
+  global dbu
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  return [expr {(abs($pin_x - $x) + abs($pin_y - $y)) / double($dbu)}]
+}
+
+# One buffer for the two banks of each table, in the channel between their
+# clock pins, fed from the tree net whose arrival there gives the macros the
+# lead. Tree nets are ranked by a rough wire delay, and a second round
+# corrects each pair by the error of its first choice.
+set step [clock milliseconds]
+set register_latency [register_mean]
+set target [expr {$register_latency - $cts(macro_lead)}]
+set buffer_master [[ord::get_db] findMaster $cts(macro_buffer)]
+set pairs {}
+foreach name $macros {
+  regexp {u_(t[1-6]|base)_bank[01]\.} $name -> table
+  dict lappend pairs $table $name
+}
+set candidates [tree_nets]
+
+proc best_net {x y correction} {
+  global candidates cts target
+  set best ""
+  foreach candidate $candidates {
+    lassign $candidate tree_net latency driver
+    set estimate [expr {$latency + $cts(macro_buffer_delay) + $cts(wire_delay_per_um) * [distance $driver $x $y] + $correction}]
+    if {$best eq "" || abs($estimate - $target) < [lindex $best 0]} {
+      set best [list [expr {abs($estimate - $target)}] $tree_net [expr {$estimate - $correction}]]
+    }
+  }
+  return [lrange $best 1 2]
+}
+
+set buffers {}
+dict for {table names} $pairs {
+  set pins [lmap name $names {[$block findInst $name] findITerm clk}]
+  set x 0
+  set y 0
+  foreach pin $pins {
+    lassign [$pin getAvgXY] found pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  set x [expr {$x / [llength $pins]}]
+  set y [expr {$y / [llength $pins]}]
+
+  set buffer [odb::dbInst_create $block $buffer_master clock_macro_$table]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clock_macro_${table}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach pin $pins {
+    $pin connect $net
+  }
+  lassign [best_net $x $y 0] tree_net estimate
+  [$buffer findITerm A] connect $tree_net
+  dict set buffers $table [list $buffer $x $y $estimate [lindex $names 0]/clk]
+}
+estimate_parasitics -placement
+
+# The macro buffers load the tree, so the registers' mean moves too
+set register_latency [register_mean]
+set target [expr {$register_latency - $cts(macro_lead)}]
+set corrected 0
+dict for {table entry} $buffers {
+  lassign $entry buffer x y estimate pin
+  set error [expr {[pin_latency $pin] - $estimate}]
+  lassign [best_net $x $y $error] tree_net
+  set input [$buffer findITerm A]
+  if {$tree_net ne [$input getNet]} {
+    $input disconnect
+    $input connect $tree_net
+    incr corrected
+  }
+}
+if {$corrected} {
+  estimate_parasitics -placement
+}
+
+set report [open $build/reports/cts_macros.txt w]
+puts $report [format "register mean latency %.1f ps at the slow corner, macro target %.1f ps" $register_latency $target]
+dict for {table entry} $buffers {
+  lassign $entry buffer x y estimate pin
+  set latency [pin_latency $pin]
+  puts $report [format "%-5s %-32s %7.1f ps, %5.1f ps ahead of the registers" $table \
+    [[[$buffer findITerm A] getNet] getName] $latency [expr {$register_latency - $latency}]]
+}
+close $report
+puts "macro clocks: [elapsed $step]"
+
+# The trees before any repair, for reference
+save_stage 4_1_tree
+
+# The SDC again, now with propagated clocks and the port delays taken from
+# the registers' mean arrival
+set ::clock_tree_built 1
+read_constraints func
+estimate_parasitics -placement
+
+# Repair in func mode. Hold on the scan inputs is timed there too, since the
+# kit's scan flops check SI against the clock whatever SE holds.
+set step [clock milliseconds]
+repair_design
+repair_timing -setup -setup_margin $cts(setup_margin) -repair_tns 100
+
+# Hold repair may use the kit's delay cells, which give as much delay as
+# several buffers. The platform's *xp* pattern bars them for everything else.
+unset_dont_use [get_lib_cells $cts(hold_cells)]
+repair_timing -hold -hold_margin $cts(hold_margin)
+set_dont_use $synth(dont_use)
+puts "repair: [elapsed $step]"
+
+set step [clock milliseconds]
+detailed_placement
+check_placement
+estimate_parasitics -placement
+puts "detailed placement: [elapsed $step]"
+
+global_connect
+check_supplies
+save_stage 4_cts
+
+# Clock-tree timing at both corners
+set report $build/reports/cts_timing.txt
+report_stage_timing $report
+report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_count 1 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 >> $report
+report_checks -path_delay min -scenes fast -group_path_count 5 -endpoint_path_count 1 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+sta::redirect_file_begin $build/reports/cts_cells.txt
+report_cell_usage
+sta::redirect_file_end
+report_hold_buffers $build/reports/cts_cells.txt
+puts "clock tree stage: [elapsed $start]"

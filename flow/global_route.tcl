@@ -1,0 +1,57 @@
+# Global route of bpu on M2 to M7, the timing and congestion it gives, and
+# setup and hold repair on its parasitics at both corners.
+
+source flow/lib.tcl
+set start [clock milliseconds]
+load_stage_corners 4_cts
+set block [ord::get_db_block]
+set_wire_parasitics
+set_wire_rc -clock -layer $cts(wire_layer)
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints func
+set_dont_use $synth(dont_use)
+
+set_routing_layers -signal [join $route(signal_layers) -] -clock [join $route(clock_layers) -]
+set_global_routing_layer_adjustment [join $route(signal_layers) -] $global_routing(layer_adjustment)
+
+set step [clock milliseconds]
+pin_access
+global_route -congestion_iterations $global_routing(congestion_iterations) \
+  -congestion_report_file $build/reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+puts "global route: [elapsed $step]"
+
+# Timing as routed, before any repair
+report_stage_timing $build/reports/grt_timing_before_repair.txt
+
+# Repair in func mode, as after the clock tree
+set step [clock milliseconds]
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $global_routing(setup_margin) -repair_tns 100
+unset_dont_use [get_lib_cells $cts(hold_cells)]
+repair_timing -hold -hold_margin $global_routing(hold_margin)
+set_dont_use $synth(dont_use)
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/congestion_after_repair.rpt
+check_placement
+puts "repair: [elapsed $step]"
+
+global_connect
+check_supplies
+save_stage 5_1_grt
+
+estimate_parasitics -global_routing
+set report $build/reports/grt_timing.txt
+report_stage_timing $report
+report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_count 1 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 >> $report
+report_checks -path_delay min -scenes fast -group_path_count 5 -endpoint_path_count 1 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+sta::redirect_file_begin $build/reports/grt_cells.txt
+report_cell_usage
+sta::redirect_file_end
+report_hold_buffers $build/reports/grt_cells.txt
+puts "global route stage: [elapsed $start]"
