@@ -38,3 +38,13 @@ of setup uncertainty; placement timing uses ideal clocks and estimated wires.
      - not routed
      - 6,989 at the floorplan
      - `02_placement.rst`
+   * - 03
+     - ef487a0
+     - detailed route, unfinished
+     - +17 at global route
+     - 0
+     - +5.0 at FF
+     - 0
+     - 1,815 router markers after pass 3
+     - 7,837
+     - `03_route.rst`
