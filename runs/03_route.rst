@@ -92,10 +92,25 @@ The router's violation count fell slowly::
 
    [INFO DRT-0199]   Number of violations = 25363.    (pass 0)
    [INFO DRT-0199]   Number of violations = 4995.     (pass 1)
-   pass 2 ended with 3,566, pass 3 with about 1,815
+   [INFO DRT-0199]   Number of violations = 3566.     (pass 2)
+       Completing 60% with 1815 violations.            (pass 3)
 
-Each pass took about 25 minutes on 8 threads, so the route did not finish
-before this record was written, and fill, GDS and the sign-off run were not
-reached. The violation types have not been read yet; the next run starts
-there, with the thin M5 grid straps and the pin access of the macro channels
-as the first suspects.
+Each pass took about 25 minutes on 8 threads. The run was stopped in pass 3
+and wrote no database, so fill, GDS and the sign-off run were not reached.
+The markers after pass 2 were local, on the lowest routing layers::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   CutSpcTbl            0      0      0      0     58      0     30      0
+   EOL                  0    198      0     28      0     49      0      3
+   Metal Spacing       57     59      0    854      0    105      0     12
+   Recheck              9    201      0    128      0     11      0      0
+   Short                0    161      5    131      0    125      0      0
+   eolKeepOut           0    927      0    139      0    251      0      9
+
+Global route had used M2 at 43% and M3 at 33%, but M5 at only 9% and M7 at
+0.3%, and detailed route laid 92 um of M2 and 122 um of M3 for every 24 um
+of M5. The thin M5 grid straps at a 2.16 um pitch take much of M5, and the
+layer adjustment of 0.25 on every layer leaves the router to crowd M2 and
+M3 under the dense east region. The next run raises the adjustment on M2
+and M3, widens the M5 strap pitch, and judges the change at global route
+before routing again.

@@ -45,6 +45,6 @@ of setup uncertainty; placement timing uses ideal clocks and estimated wires.
      - 0
      - +5.0 at FF
      - 0
-     - 1,815 router markers after pass 3
+     - 3,566 router markers after pass 2
      - 7,837
      - `03_route.rst`

@@ -54,8 +54,9 @@ Open: a converged detailed route, fill, GDS and the sign-off run in every
 mode; IR drop and power; the scan and BIST checks on the final netlist; the
 hand-off views; RTL freeze. Listed weaknesses:
 
-- The detailed router left 1,815 markers after its fourth pass and converged
-  slowly (run 03); the causes have not been read yet.
+- The first detailed route converged slowly, with 3,566 markers after its
+  third pass, mostly end-of-line and spacing on M2 and M3 while M5 and M7
+  stayed nearly empty (run 03); it was stopped before it finished.
 - Two control mutants in the BIST survive (`rtl/bpu_mbist.v` lines 119 and
   162). The first cannot change any output after reset, which the tool did not
   prove within its time. The second shows only with a faulty macro, which the
