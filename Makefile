@@ -5,7 +5,7 @@ SIGNOFF = signoff run signoff/bpu.toml
 
 include flow/flow.mk
 
-.PHONY: ci signoff-early check-floorplan test-check-floorplan clean-flow signoff views \
+.PHONY: bump-sources test-bump-sources ci signoff-early check-floorplan test-check-floorplan clean-flow signoff views \
   xcheck test-xcheck scan-shift test-scan-shift bist-netlist
 
 # Continuous integration: the sources, bench and mutants, the flow through
@@ -17,6 +17,7 @@ ci:
 	$(MAKE) signoff-early
 	$(MAKE) check-floorplan test-check-floorplan
 	$(MAKE) xcheck test-xcheck scan-shift
+	$(MAKE) bump-sources test-bump-sources
 
 signoff-early: $(FLOW_BUILD)/3_place.odb
 	$(SIGNOFF) --early $(FLOW_BUILD)/3_place.odb
@@ -33,6 +34,20 @@ test-check-floorplan: $(FLOW_BUILD)/3_place.odb
 	  $(OPENROAD) scripts/check_floorplan.tcl > $(FAULTS).log
 	test "$$(grep '^FAIL' $(FAULTS).log | cut -d: -f1 | xargs)" = "FAIL macros FAIL keep-outs FAIL pins FAIL slvt FAIL chains"
 	@echo "floorplan check fails as it should on $(FAULTS).odb"
+
+# The power feed points in signoff/bpu.toml are those that the floorplan's M9
+# straps and the bump model give; a copy with one point moved must fail
+bump-sources: $(FLOW_BUILD)/2_floorplan.odb
+	BUMP_DB=$< BUMP_MODE=check $(OPENROAD) scripts/bump_sources.tcl
+
+test-bump-sources: $(FLOW_BUILD)/2_floorplan.odb
+	mkdir -p $(FLOW_BUILD)/tests
+	sed '/^sources.VDD/s/\["M9", \([0-9.]*\), /["M9", 1\1, /' signoff/bpu.toml > $(FLOW_BUILD)/tests/bump_moved.toml
+	! cmp -s signoff/bpu.toml $(FLOW_BUILD)/tests/bump_moved.toml
+	! BUMP_DB=$< BUMP_MODE=check BUMP_TOML=$(FLOW_BUILD)/tests/bump_moved.toml \
+	  $(OPENROAD) scripts/bump_sources.tcl > $(FLOW_BUILD)/tests/bump_moved.log 2>&1
+	grep -q "does not hold the feed points" $(FLOW_BUILD)/tests/bump_moved.log
+	@echo "feed-point check fails as it should on a moved point"
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)

@@ -565,12 +565,17 @@ Power grid
 ----------
 
 Signal routing uses M2 to M7, with M1 for cell pins only. The grid has M1
-and M2 rails and a mesh on M8 and M9. Thin M5 straps (0.12 um at a 2.16 um
-pitch) join the rails to the mesh and pick up the macros' M4 pins, because the
-grid generator does not stack vias from M2 straight to M8. Wider straps on M5
-to M7 are added only where the drop needs them. The bumps are modelled at a
-50 um pitch, VDD and VSS alternating in a checkerboard centred on the block,
-as feed points on the M9 straps under each bump.
+and M2 rails and a mesh on M8 and M9 (1.6 um straps at a 12.8 um pitch).
+Thin M5 straps (0.12 um pairs at a 5.4 um pitch) join the rails to the mesh
+and pick up the macros' M4 pins, because the grid generator does not stack
+vias from M2 straight to M8; a pair lies in every channel of 6 um or more.
+Each strap takes a column of via stacks down to the rails, which blocks M3
+and M4 tracks: at a 2.16 um pitch they crowded M2 and M3 past what the
+detailed router could clear, so the pitch is the kit's own 5.4 um. Wider
+straps on M5 to M7 are added only where the drop needs them. The bumps are
+modelled at a 50 um pitch, VDD and VSS alternating in a checkerboard centred
+on the block with VDD at the centre, each a 16 um pad that feeds the M9
+straps of its net beneath it at one point every 3 um.
 
 Test
 ----

@@ -64,7 +64,7 @@ set pdn(rail_layers) {M1 M2}
 set pdn(strap_layer) M5
 set pdn(strap_width) 0.12
 set pdn(strap_spacing) 0.072
-set pdn(strap_pitch) 2.16
+set pdn(strap_pitch) 5.4
 set pdn(strap_offset) 0.3
 set pdn(mesh_layers) {M8 M9}
 set pdn(mesh_width) 1.6
@@ -108,9 +108,12 @@ set cts(setup_margin) 30
 set cts(hold_margin) 5
 set cts(hold_cells) {*/HB*xp67_ASAP7_75t_L}
 
-# Global route: the platform's capacity reduction on every layer, and repair
-# margins that cover the step to extracted parasitics
-set global_routing(layer_adjustment) 0.25
+# Global route: capacity held back from each layer for the detailed router.
+# M2 carries the rails and most pin access and M3 the grid's via stacks, so
+# they give up the most; a flat 0.25 crowded them (run 03: 3,566 markers on
+# M2 to M4 after three passes) while M5 and M7 stayed nearly empty. The
+# repair margins cover the step to extracted parasitics.
+set global_routing(layer_adjustment) {M2 0.55 M3 0.45 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
 set global_routing(congestion_iterations) 30
 set global_routing(setup_margin) 15
 set global_routing(hold_margin) 5

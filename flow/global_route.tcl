@@ -13,7 +13,9 @@ read_constraints func
 set_dont_use $synth(dont_use)
 
 set_routing_layers -signal [join $route(signal_layers) -] -clock [join $route(clock_layers) -]
-set_global_routing_layer_adjustment [join $route(signal_layers) -] $global_routing(layer_adjustment)
+foreach {layer adjustment} $global_routing(layer_adjustment) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 set step [clock milliseconds]
 pin_access
