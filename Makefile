@@ -6,7 +6,7 @@ SIGNOFF = signoff run signoff/bpu.toml
 include flow/flow.mk
 
 .PHONY: bump-sources test-bump-sources ci signoff-early check-floorplan test-check-floorplan clean-flow signoff views \
-  xcheck test-xcheck scan-shift test-scan-shift bist-netlist
+  xcheck test-xcheck xcheck-netlist test-xcheck-netlist scan-shift test-scan-shift bist-netlist
 
 # Continuous integration: the sources, bench and mutants, the flow through
 # global placement, the constraints on the placed design, and the floorplan
@@ -16,7 +16,7 @@ ci:
 	$(MAKE) place
 	$(MAKE) signoff-early
 	$(MAKE) check-floorplan test-check-floorplan
-	$(MAKE) xcheck test-xcheck scan-shift
+	$(MAKE) xcheck test-xcheck xcheck-netlist test-xcheck-netlist scan-shift
 	$(MAKE) bump-sources test-bump-sources
 
 signoff-early: $(FLOW_BUILD)/3_place.odb
@@ -60,6 +60,15 @@ test-xcheck:
 	scripts/xcheck.sh fault | grep -q "^XCHECK FAIL: [0-9]* cycles"
 	@echo "four-state check fails as it should on a register without reset"
 
+# The same on the newest netlist of the flow, from unknown, random and
+# all-ones macro contents. With macros that ignore writes, the runs from
+# unknown and all-ones contents must fail.
+xcheck-netlist: $(FLOW_BUILD)/3_place.odb
+	scripts/xcheck.sh netlist
+
+test-xcheck-netlist: $(FLOW_BUILD)/3_place.odb
+	scripts/xcheck.sh netlist-fault
+
 # Scan shift and memory BIST on the newest netlist of the flow
 scan-shift: $(FLOW_BUILD)/3_place.odb
 	scripts/scan_shift.sh
@@ -78,8 +87,10 @@ signoff: final
 	@failed=""; \
 	$(SIGNOFF) -j 8 --out build/signoff/bpu || failed="$$failed signoff"; \
 	scripts/xcheck.sh || failed="$$failed xcheck"; \
+	scripts/xcheck.sh netlist || failed="$$failed xcheck-netlist"; \
+	$(MAKE) bump-sources || failed="$$failed bump-sources"; \
 	$(OPENROAD) scripts/clock_report.tcl || failed="$$failed clock_report"; \
-	CHECK_DB=$(FLOW_BUILD)/5_route.odb $(OPENROAD) scripts/check_floorplan.tcl || failed="$$failed check_floorplan"; \
+	CHECK_DB=$(FLOW_BUILD)/5_3_eco.odb $(OPENROAD) scripts/check_floorplan.tcl || failed="$$failed check_floorplan"; \
 	for check in $(OWN_CHECKS); do $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
 	echo "sign-off and the project's checks passed"

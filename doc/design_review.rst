@@ -91,9 +91,13 @@ last column says whether the covering test or run is in place.
        four-state check fails.
      - After each core reset the BIST address counter writes zeros to every
        row before credits are granted.
-     - ``test=resets`` checks that no credit appears during the clear; the
-       four-state Icarus run and gate-level runs from random and all-ones
-       contents follow with the netlist.
+     - ``test=resets`` checks that no credit appears during the clear. The
+       four-state Icarus run (``make xcheck``) trains two blocks into the
+       uBTB, so that later lookups hit and the table contents decide their
+       redirects. ``make xcheck-netlist`` repeats it on the placed or final
+       netlist from unknown, random and all-ones macro contents, and
+       ``make test-xcheck-netlist`` shows the runs from unknown and all-ones
+       contents failing when the macros ignore writes.
      - RTL check in place; netlist runs open
    * - DR-9
      - medium

@@ -121,6 +121,12 @@ set global_routing(hold_margin) 5
 # Detailed route
 set detailed_routing(end_iteration) 64
 
+# Timing ECO on the routed design, only where func misses at either corner:
+# the margins cover the difference between the flow's extraction and the
+# sign-off tool's
+set eco(setup_margin) 10
+set eco(hold_margin) 5
+
 # Fill: both Vt's fillers, since the placer fills beside each cell with its
 # own implant
 set fill(cells) {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -16,7 +16,8 @@ PLACE_INPUTS = $(FLOW_BUILD)/2_floorplan.odb flow/lib.tcl flow/place.tcl flow/sc
 CTS_INPUTS = $(FLOW_BUILD)/3_place.odb flow/lib.tcl flow/cts.tcl $(CONSTRAINTS)
 GRT_INPUTS = $(FLOW_BUILD)/4_cts.odb flow/lib.tcl flow/global_route.tcl $(CONSTRAINTS)
 ROUTE_INPUTS = $(FLOW_BUILD)/5_1_grt.odb flow/lib.tcl flow/route.tcl
-FINAL_INPUTS = $(FLOW_BUILD)/5_route.odb flow/lib.tcl flow/final.tcl flow/gds.py
+ECO_INPUTS = $(FLOW_BUILD)/5_route.odb flow/lib.tcl flow/eco.tcl $(CONSTRAINTS)
+FINAL_INPUTS = $(FLOW_BUILD)/5_3_eco.odb flow/lib.tcl flow/final.tcl flow/gds.py
 
 # hash FILE, INPUTS, SETTINGS
 define hash
@@ -32,7 +33,7 @@ define run
 	  echo "$(1) $$(( $$(date +%s) - start )) s" >> $(FLOW_BUILD)/reports/runtime.txt; exit $$status
 endef
 
-.PHONY: synth floorplan place cts grt route final FORCE
+.PHONY: synth floorplan place cts grt route eco final FORCE
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -40,6 +41,7 @@ place: $(FLOW_BUILD)/3_place.odb
 cts: $(FLOW_BUILD)/4_cts.odb
 grt: $(FLOW_BUILD)/5_1_grt.odb
 route: $(FLOW_BUILD)/5_route.odb
+eco: $(FLOW_BUILD)/5_3_eco.odb
 final: $(FLOW_BUILD)/6_final.gds
 
 $(FLOW_BUILD)/synth.hash: FORCE
@@ -60,7 +62,10 @@ $(FLOW_BUILD)/grt.hash: $(FLOW_BUILD)/4_cts.odb FORCE
 $(FLOW_BUILD)/route.hash: $(FLOW_BUILD)/5_1_grt.odb FORCE
 	$(call hash,$@,$(ROUTE_INPUTS),kit route detailed_routing)
 
-$(FLOW_BUILD)/final.hash: $(FLOW_BUILD)/5_route.odb FORCE
+$(FLOW_BUILD)/eco.hash: $(FLOW_BUILD)/5_route.odb FORCE
+	$(call hash,$@,$(ECO_INPUTS),kit synth cts route detailed_routing eco)
+
+$(FLOW_BUILD)/final.hash: $(FLOW_BUILD)/5_3_eco.odb FORCE
 	$(call hash,$@,$(FINAL_INPUTS),kit fill)
 
 $(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/synth.hash
@@ -82,6 +87,9 @@ $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/grt.hash
 
 $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/route.hash
 	$(call run,5_route,$(OPENROAD) flow/route.tcl)
+
+$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/eco.hash
+	$(call run,5_3_eco,$(OPENROAD) flow/eco.tcl)
 
 # The final database and DEF, then the GDS streamed from that DEF
 $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/final.hash

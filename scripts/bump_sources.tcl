@@ -1,18 +1,10 @@
-# Generates the [power] feed points of signoff/bpu.toml from the floorplan's
-# power grid, or checks that the file still holds what it would generate.
-#
-# Bump model (specification, power grid): bumps at a 50 um pitch, VDD and
-# VSS alternating in a checkerboard centred on the die, VDD at the centre.
-# Each bump is a 16 um square pad; it feeds every M9 strap of its own net
-# whose centre line lies under the pad, with one point every 3 um along the
-# strap, inside the pad and the die.
-#
-#   BUMP_DB=<floorplan or later database> openroad -exit scripts/bump_sources.tcl
-#     rewrites the two source lines between the markers in signoff/bpu.toml
-#   BUMP_MODE=check ... exits with an error if the file differs from them
-#
-# Generated lines are marked in the file; this script is their generator.
+# Power feed points of signoff/bpu.toml, from the floorplan's M9 straps
 
+# Bumps at a 50 um pitch, VDD and VSS alternating in a checkerboard centred
+# on the die with VDD at the centre. Each 16 um pad feeds every M9 strap of
+# its net whose centre line lies under it, at one point every 3 um. The
+# script rewrites the marked lines of the file, or with BUMP_MODE=check
+# fails where they differ.
 set pitch 50.0
 set pad 16.0
 set step 3.0

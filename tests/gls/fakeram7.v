@@ -25,6 +25,12 @@ module gls_fakeram #(
   integer         stuck_bit;
   integer         stuck_value;
 
+  reg [8*8-1:0]   contents;
+  integer         seed;
+  integer         loaded;
+  integer         ignore_writes;
+  integer         i;
+
   // Stuck bit
   // +stuck_macro names the instance as the netlist does, and the path is
   // compared from its end. The bit reads as a constant at every read.
@@ -53,15 +59,57 @@ module gls_fakeram #(
     end
   end
 
+  // Initial contents
+  // +ram_init=x, random or ones. Random contents take +ram_seed mixed with
+  // the instance path, so each macro differs and a seed repeats a run.
+  initial begin
+    loaded = 1;
+    ignore_writes = $test$plusargs("ram_ignore_writes");
+    if ($value$plusargs("ram_init=%s", contents)) begin
+      loaded = contents == "x";
+      if (contents != "x" && contents != "random" && contents != "ones") begin
+        $display("GLS %m: no such ram_init %0s", contents);
+        $finish;
+      end
+      if (!$value$plusargs("ram_seed=%d", seed)) begin
+        seed = 1;
+      end
+      $sformat(path, "%m");
+      for (i = 255; i >= 0; i = i - 1) begin
+        seed = seed * 33 ^ path[8*i +: 8];
+      end
+      if (loaded) begin
+        $display("GLS %m: contents x");
+      end
+    end
+    if (ignore_writes) begin
+      $display("GLS %m: writes ignored");
+    end
+  end
+
   // Port
   // An unknown enable or address spoils the whole array, as in the kit's
   // model, so that the table clear is seen to cover it.
   always @(posedge clk) begin
+    // Contents go in at the first edge with known controls, because an
+    // unknown write before then spoils the whole array.
+    if (!loaded && ce_in !== 1'bx && we_in !== 1'bx && ^addr_in !== 1'bx) begin
+      for (row = 0; row < 256; row = row + 1) begin
+        if (contents == "ones") begin
+          memory[row] = {BITS{1'b1}};
+        end else begin
+          memory[row] = {$random(seed), $random(seed)};
+        end
+      end
+      loaded = 1;
+      $display("GLS %m: contents %0s at %0t", contents, $time);
+    end
+
     if (ce_in !== 1'b0 && we_in !== 1'b0 && (ce_in !== 1'b1 || we_in !== 1'b1 || ^addr_in === 1'bx)) begin
       for (row = 0; row < 256; row = row + 1) begin
         memory[row] <= {BITS{1'bx}};
       end
-    end else if (ce_in === 1'b1 && we_in === 1'b1) begin
+    end else if (ce_in === 1'b1 && we_in === 1'b1 && !ignore_writes) begin
       memory[addr_in] <= wd_in;
     end
 

@@ -12,9 +12,13 @@ module bpu_xcheck_tb;
   reg ring_rst_n = 1'b0;
   reg trst_n = 1'b0;
   reg checking = 1'b0;
+  integer unknowns = 0;
   integer errors = 0;
   integer cycle = 0;
   integer blocks = 0;
+  integer hits = 0;
+  integer redirects = 0;
+  integer update_credits = 0;
 
   always #0.5555 clk = ~clk;
   always #4 ring_clk = ~ring_clk;
@@ -28,6 +32,19 @@ module bpu_xcheck_tb;
   reg         be_redir_taken = 1'bx;
   reg  [1:0]  be_redir_kind = 2'bx;
   reg  [38:1] be_redir_ret_addr = 38'bx;
+  reg         upd_valid = 1'b0;
+  reg         upd_thread = 1'bx;
+  reg  [38:1] upd_pc = 38'bx;
+  reg  [38:1] upd_ft = 38'bx;
+  reg  [1:0]  upd_br_valid = 2'bx;
+  reg  [7:0]  upd_br_offset = 8'bx;
+  reg  [1:0]  upd_br_taken = 2'bx;
+  reg  [75:0] upd_br_target = 76'bx;
+  reg         upd_jmp_valid = 1'bx;
+  reg  [3:0]  upd_jmp_offset = 4'bx;
+  reg  [1:0]  upd_jmp_kind = 2'bx;
+  reg  [38:1] upd_jmp_target = 38'bx;
+  reg  [375:0] upd_meta = 376'bx;
   reg  [1:0]  ic_credit = 2'b00;
   reg  [1:0]  ftq_credit = 2'b00;
 
@@ -43,8 +60,11 @@ module bpu_xcheck_tb;
   wire        ftq_valid;
   wire        ftq_thread;
   wire [4:0]  ftq_idx;
+  wire        ftq_hit;
   wire        ftq_redir_valid;
   wire        ftq_flush_valid;
+  wire        ftq_flush_thread;
+  wire [4:0]  ftq_flush_idx;
   wire        ring_in_credit;
   wire        ring_out_valid;
 
@@ -74,20 +94,20 @@ module bpu_xcheck_tb;
     .be_redir_ckpt_phist   (be_redir_valid ? 14'd0 : 14'bx),
     .be_redir_ckpt_ras_ptr (be_redir_valid ? 4'd0 : 4'bx),
     .be_redir_ckpt_ras_top (be_redir_valid ? 38'd0 : 38'bx),
-    .upd_valid             (1'b0),
+    .upd_valid             (upd_valid),
     .upd_credit            (upd_credit),
-    .upd_thread            (1'bx),
-    .upd_pc                (38'bx),
-    .upd_ft                (38'bx),
-    .upd_br_valid          (2'bx),
-    .upd_br_offset         (8'bx),
-    .upd_br_taken          (2'bx),
-    .upd_br_target         (76'bx),
-    .upd_jmp_valid         (1'bx),
-    .upd_jmp_offset        (4'bx),
-    .upd_jmp_kind          (2'bx),
-    .upd_jmp_target        (38'bx),
-    .upd_meta              (376'bx),
+    .upd_thread            (upd_thread),
+    .upd_pc                (upd_pc),
+    .upd_ft                (upd_ft),
+    .upd_br_valid          (upd_br_valid),
+    .upd_br_offset         (upd_br_offset),
+    .upd_br_taken          (upd_br_taken),
+    .upd_br_target         (upd_br_target),
+    .upd_jmp_valid         (upd_jmp_valid),
+    .upd_jmp_offset        (upd_jmp_offset),
+    .upd_jmp_kind          (upd_jmp_kind),
+    .upd_jmp_target        (upd_jmp_target),
+    .upd_meta              (upd_meta),
     .ic_valid              (ic_valid),
     .ic_credit             (ic_credit),
     .ic_thread             (ic_thread),
@@ -100,7 +120,7 @@ module bpu_xcheck_tb;
     .ftq_idx               (ftq_idx),
     .ftq_pc                (),
     .ftq_next              (),
-    .ftq_hit               (),
+    .ftq_hit               (ftq_hit),
     .ftq_br_valid          (),
     .ftq_br_offset         (),
     .ftq_br_taken          (),
@@ -114,8 +134,8 @@ module bpu_xcheck_tb;
     .ftq_ckpt_ras_ptr      (),
     .ftq_ckpt_ras_top      (),
     .ftq_flush_valid       (ftq_flush_valid),
-    .ftq_flush_thread      (),
-    .ftq_flush_idx         (),
+    .ftq_flush_thread      (ftq_flush_thread),
+    .ftq_flush_idx         (ftq_flush_idx),
     .ring_in_valid         (1'b0),
     .ring_in_data          (45'bx),
     .ring_in_credit        (ring_in_credit),
@@ -126,22 +146,60 @@ module bpu_xcheck_tb;
   );
 
   // Control outputs
-  wire [11:0] controls = {tdo, be_redir_credit, upd_credit, ic_valid, ic_flush, ftq_valid,
+  wire [28:0] controls = {tdo, be_redir_credit, upd_credit, ic_valid, ic_flush, ftq_valid,
                           ftq_redir_valid, ftq_flush_valid, ring_in_credit, ring_out_valid,
-                          ic_valid ? ic_thread : 1'b0, ftq_valid ? ftq_thread : 1'b0};
+                          ic_valid ? {ic_thread, ic_ftq_idx} : 6'd0,
+                          ftq_valid ? {ftq_thread, ftq_idx, ftq_hit} : 7'd0,
+                          ftq_flush_valid ? {ftq_flush_thread, ftq_flush_idx} : 6'd0};
 
   always @(negedge clk) begin
     cycle = cycle + 1;
     if (ic_valid === 1'b1) begin
       blocks = blocks + 1;
     end
+    if (ftq_valid === 1'b1 && ftq_hit === 1'b1) begin
+      hits = hits + 1;
+    end
+    if (ftq_redir_valid === 1'b1) begin
+      redirects = redirects + 1;
+    end
     if (checking && (^controls === 1'bx)) begin
-      errors = errors + 1;
-      if (errors <= 10) begin
+      unknowns = unknowns + 1;
+      if (unknowns <= 10) begin
         $display("XCHECK unknown control output at cycle %0d: %b", cycle, controls);
       end
     end
   end
+
+  // Update credits
+  always @(posedge clk) begin
+    if (upd_credit === 1'b1) begin
+      update_credits = update_credits + 1;
+    end
+  end
+
+  // Update of a block of thread 0 whose slot 0 branch at offset 2 was taken.
+  // The metadata is zeros, a legal record of an all-zero table.
+  task send_update;
+    input [38:1] start;
+    input [38:1] target;
+    begin
+      upd_valid <= 1'b1;
+      upd_thread <= 1'b0;
+      upd_pc <= start;
+      upd_ft <= start + 38'h10;
+      upd_br_valid <= 2'b01;
+      upd_br_offset <= 8'h02;
+      upd_br_taken <= 2'b01;
+      upd_br_target <= {38'd0, target};
+      upd_jmp_valid <= 1'b0;
+      upd_jmp_offset <= 4'd0;
+      upd_jmp_kind <= 2'd0;
+      upd_jmp_target <= 38'd0;
+      upd_meta <= 376'd0;
+      @(posedge clk);
+    end
+  endtask
 
   // Credits from the east partners, once their reset is over
   integer grant;
@@ -163,8 +221,30 @@ module bpu_xcheck_tb;
     ic_credit <= 2'b00;
     ftq_credit <= 2'b00;
 
-    // Start thread 0 once the table clear has granted the west credits
-    wait (be_redir_credit === 1'b1);
+    // Two blocks that branch to each other, one in each bank, so that every
+    // later lookup hits in the uBTB and the tables decide its redirect. The
+    // targets are not the fall-through addresses, so that either direction
+    // from the tables gives its own next address.
+    // Updates start once the table clear has granted the west credits.
+    wait (be_redir_credit === 1'b1 && update_credits >= 2);
+    @(posedge clk);
+    send_update(38'h1000, 38'h1030);
+    send_update(38'h1030, 38'h1000);
+    upd_valid <= 1'b0;
+    upd_thread <= 1'bx;
+    upd_pc <= 38'bx;
+    upd_ft <= 38'bx;
+    upd_br_valid <= 2'bx;
+    upd_br_offset <= 8'bx;
+    upd_br_taken <= 2'bx;
+    upd_br_target <= 76'bx;
+    upd_jmp_valid <= 1'bx;
+    upd_jmp_offset <= 4'bx;
+    upd_jmp_kind <= 2'bx;
+    upd_jmp_target <= 38'bx;
+    upd_meta <= 376'bx;
+
+    // Start thread 0 in the first block
     repeat (4) @(posedge clk);
     be_redir_valid <= 1'b1;
     be_redir_thread <= 1'b0;
@@ -193,14 +273,24 @@ module bpu_xcheck_tb;
       errors = errors + 1;
       $display("XCHECK only %0d blocks were predicted", blocks);
     end
+    if (hits < 50) begin
+      errors = errors + 1;
+      $display("XCHECK only %0d blocks hit in the uBTB", hits);
+    end
+    // Cleared tables predict every branch weakly taken, as the uBTB does, so
+    // a table redirect means a row that the clear missed
+    if (redirects != 0) begin
+      errors = errors + 1;
+      $display("XCHECK %0d table redirects where the cleared tables give none", redirects);
+    end
     if (cycle < 400) begin
       errors = errors + 1;
       $display("XCHECK the run ended early at cycle %0d", cycle);
     end
-    if (errors == 0) begin
-      $display("XCHECK PASS after %0d cycles", cycle);
+    if (unknowns == 0 && errors == 0) begin
+      $display("XCHECK PASS after %0d cycles, %0d blocks, %0d uBTB hits", cycle, blocks, hits);
     end else begin
-      $display("XCHECK FAIL: %0d cycles with an unknown control output", errors);
+      $display("XCHECK FAIL: %0d cycles with an unknown control output, %0d other errors", unknowns, errors);
     end
     $finish;
   end

@@ -80,6 +80,7 @@ platform (`$FLOW_HOME/platforms/asap7`), and installs `jq` and `make` itself.
     make signoff         # every stage to GDS, the sign-off run and the project's checks
     make views           # GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode
     scripts/xcheck.sh    # four-state run: no control output unknown after reset
+    scripts/xcheck.sh netlist  # the same on the newest netlist, from unknown, random and all-ones macros
     scripts/scan_shift.sh    # shift through every chain of the newest netlist
     scripts/bist_netlist.sh  # memory BIST through the TAP on the newest netlist
 
