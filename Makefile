@@ -85,7 +85,7 @@ bist-netlist: $(FLOW_BUILD)/3_place.odb
 OWN_CHECKS = scripts/scan_shift.sh scripts/bist_netlist.sh
 signoff: final
 	@failed=""; \
-	$(SIGNOFF) -j 8 --out build/signoff/bpu || failed="$$failed signoff"; \
+	$(SIGNOFF) -j 8 --out build/signoff/bpu --record || failed="$$failed signoff"; \
 	scripts/xcheck.sh || failed="$$failed xcheck"; \
 	scripts/xcheck.sh netlist || failed="$$failed xcheck-netlist"; \
 	$(MAKE) bump-sources || failed="$$failed bump-sources"; \

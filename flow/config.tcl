@@ -123,9 +123,14 @@ set detailed_routing(end_iteration) 64
 
 # Timing ECO on the routed design, only where func misses at either corner:
 # the margins cover the difference between the flow's extraction and the
-# sign-off tool's
+# sign-off tool's. The repair round is off: in run 04 its incremental route
+# of 373 nets reported 645,937 markers a third of the way through the die,
+# so the stage reports the misses and passes the routed database on.
+set eco(repair) 0
 set eco(setup_margin) 10
 set eco(hold_margin) 5
+set eco(hold_cell) HB2xp67_ASAP7_75t_L
+set eco(hold_setup_room) 100
 
 # Fill: both Vt's fillers, since the placer fills beside each cell with its
 # own implant

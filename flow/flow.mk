@@ -63,7 +63,7 @@ $(FLOW_BUILD)/route.hash: $(FLOW_BUILD)/5_1_grt.odb FORCE
 	$(call hash,$@,$(ROUTE_INPUTS),kit route detailed_routing)
 
 $(FLOW_BUILD)/eco.hash: $(FLOW_BUILD)/5_route.odb FORCE
-	$(call hash,$@,$(ECO_INPUTS),kit synth cts route detailed_routing eco)
+	$(call hash,$@,$(ECO_INPUTS),kit synth cts route global_routing detailed_routing eco)
 
 $(FLOW_BUILD)/final.hash: $(FLOW_BUILD)/5_3_eco.odb FORCE
 	$(call hash,$@,$(FINAL_INPUTS),kit fill)
