@@ -43,6 +43,7 @@ if {$setup >= 0 && $hold >= 0} {
 } elseif {!$eco(repair)} {
   puts "eco: func misses, and the repair round is off"
 } else {
+  set repaired 1
   # Cells as they stand, to find those the repair adds, resizes or moves
   set before [dict create]
   foreach inst [$block getInsts] {
@@ -141,6 +142,13 @@ if {$setup >= 0 && $hold >= 0} {
   func_slacks $build/reports/eco_after.txt
 }
 
-save_stage 5_3_eco
-report_stage_timing $build/reports/eco_timing.txt
+# Extraction drops the router's patches from the database, so an unrepaired
+# design passes on as the routed file itself. The repair round works on the
+# extracted database, which has lost them: one more reason it is off.
+if {[info exists repaired]} {
+  save_stage 5_3_eco
+  report_stage_timing $build/reports/eco_timing.txt
+} else {
+  file copy -force $build/5_route.odb $build/5_3_eco.odb
+}
 puts "eco stage: [elapsed $start]"
