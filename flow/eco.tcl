@@ -150,5 +150,6 @@ if {[info exists repaired]} {
   report_stage_timing $build/reports/eco_timing.txt
 } else {
   file copy -force $build/5_route.odb $build/5_3_eco.odb
+  file mtime $build/5_3_eco.odb [clock seconds]
 }
 puts "eco stage: [elapsed $start]"
