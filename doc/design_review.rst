@@ -45,8 +45,10 @@ last column says whether the covering test or run is in place.
      - The macros are clocked about 60 ps early, so clock-to-output covers the
        hold.
      - Placed and routed hold at FF on the macro inputs, with the hold-buffer
-       count in the run record (clock tree run, not yet made).
-     - open: needs the clock tree
+       count in the run record. Run 04: macros 48 to 72 ps ahead of their
+       registers at SS, 4,473 hold buffers of which none on a macro input,
+       and no macro input among the sign-off tool's hold misses.
+     - in place
    * - DR-4
      - high
      - A ``tck``-clocked synchronizer cannot reset the TAP with ``tck``
@@ -98,7 +100,7 @@ last column says whether the covering test or run is in place.
        netlist from unknown, random and all-ones macro contents, and
        ``make test-xcheck-netlist`` shows the runs from unknown and all-ones
        contents failing when the macros ignore writes.
-     - RTL check in place; netlist runs open
+     - in place
    * - DR-9
      - medium
      - The outline sized from all 50,000 placed cells gives a smaller core

@@ -517,7 +517,8 @@ Floorplan and clocking
 Data flows west to east. The outline is a rectangle 1.6 times as wide as tall,
 sized for 53% utilization of the synthesized netlist with its scan flops
 swapped in, macros included, before any repair or clock buffer. The outline
-is fixed at RTL freeze.
+is fixed at RTL freeze: a die of 194.076 x 122.040 um (23,685 um2) around a
+core of 191.916 x 119.880 um.
 
 .. list-table::
    :header-rows: 1
@@ -635,3 +636,13 @@ sizing parameter can add only two entries, so ``UBTB_ENTRIES`` is 26, the top
 of its accepted range, and the planned size is corrected to about 45,000
 placed cells with the clock tree and hold buffers. Nothing is added to reach
 the old figure.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 2a9b0f1, the last change to the RTL. The first
+full pass to GDS and the sign-off run found nothing in the logic that called
+for a change: equivalence with the RTL, crossings, structure, the bench,
+coverage and mutants all pass. The outline above is fixed with it. An RTL
+change from here on needs a reason from a report, a review finding or a
+failing test.

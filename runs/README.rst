@@ -48,3 +48,13 @@ of setup uncertainty; placement timing uses ideal clocks and estimated wires.
      - 3,566 router markers after pass 2
      - 7,837
      - `03_route.rst`
+   * - 04
+     - 718909a
+     - GDS and the sign-off run in all four modes
+     - +36.0 at SS (sign-off)
+     - 0
+     - -6.6 at FF on 21 endpoints (sign-off)
+     - 0
+     - 0 router markers; deck: 145 M6.W.2 and 21 V7.M7.EN.1
+     - 7,831
+     - `04_signoff.rst`

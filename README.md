@@ -7,7 +7,7 @@ table in 14 SRAM macros, and it accepts one resolved block from the back end.
 It is one flat hard block, `bpu`, in ASAP7 at 900 MHz (SS, 0.63 V, 100 C),
 with full scan and memory BIST behind an IEEE 1149.1 TAP.
 
-![bpu after global placement, run 02](runs/02_placement.png)
+![bpu as routed, run 04: M2 to M9](runs/04_final.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the review findings in
@@ -17,56 +17,75 @@ in [runs/](runs/README.rst).
 
 ## Status
 
-**Not signed off.** The design has been taken through the clock tree and
-global route with timing met at both corners in func mode; the first detailed
-route had not converged when these figures were taken, so there is no GDS and
-no sign-off verdict yet. The RTL is not frozen. Figures come from the runs in
-[runs/](runs/README.rst) and from sign-off checks at the commits named.
+**Not signed off.** Run 04 took the design from an empty build folder to GDS
+and through the sign-off command in all four modes at SS, TT and FF. The
+logic, function and most layout checks pass. Three checks fail: hold by
+6.6 ps at FF on 21 endpoints, two rules of the DRC deck in the power grid's
+via stacks, and static IR drop at 5.2% and 5.4% against 2.4%. Each stands in
+`signoff/pending` with its figure, and the causes are in
+[runs/04_signoff.rst](runs/04_signoff.rst). The RTL is frozen (below).
+Figures come from run 04 at commit 718909a unless the row names another
+source.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1111 ps | met at global route, worst slack +17 ps in func (estimated parasitics) | run 03, commit ef487a0 |
-| hold at FF, 8 ps uncertainty | met | +5.0 ps in func at global route | run 03 |
-| other modes (shift, capture, mbist) | met | no violating path at global route | run 03 |
+| core clock, SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1111 ps | met in every mode at SS (sign-off) | run 04 |
+| hold, 8 ps uncertainty | met at every corner | -6.6 ps at FF on 21 endpoints, -2.5 ps at TT on 2, in every mode | run 04, sign-off `slack` |
 | throughput in the sustained workload | at least 990 blocks per 1000 cycles | 1000 | bench `test=workload`, commit 2a9b0f1 |
 | back-end redirect to fetch address | at most 4 cycles | 3, 4 after one collision | bench assertion, `test=redirects` |
 | table redirect to fetch address | at most 6 cycles after its block | 5, 6 after one collision | bench assertion, `test=redirects` |
-| next-fetch loop | one cycle | one cycle; 875 ps at placement | bench; run 02 |
-| outline | 1.6 : 1 at 53% starting utilization | 191.92 x 119.88 um, 1.601, 52.99% | run 02 |
-| SLVT share | at most 28% of cells | 0.9% | run 03 |
-| macro clocks ahead of their launching registers | about 60 ps | 53 to 78 ps at SS; no hold buffer on a macro input | run 03 |
-| clock skew (registers) | port registers within the tool's rule | clk 58 ps at SS, port registers within 31 ps of the mean | run 03 |
-| scan chains | 16, none over 2% longer than the shortest | 16 of 664 to 665 flops, two lockup latches; shift passes on the placed netlist | run 02, `scripts/scan_shift.sh` |
-| memory BIST on the netlist | passes and names a failing macro | passes; a stuck bit in T4 bank 1 or base bank 0 sets only that flag | placed netlist, `scripts/bist_netlist.sh` |
-| cells | about 50,000 planned, corrected to 45,000 | 47,369 without taps at global route | run 03 |
-| routing layers | M1 to M7 signal, M8 and M9 power | M2 to M7 routed, no overflow at global route | run 03 |
-| static IR drop | 2.4% per rail at the workload | not measured | |
-| line and branch coverage | 90% | 99.6% and 96% | sign-off coverage check, commit dbb6cba |
-| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | sign-off mutants check, commit dbb6cba |
+| next-fetch loop | one cycle | one cycle | bench |
+| outline | 1.6 : 1 at 53% starting utilization | core 191.92 x 119.88 um, 1.601, 52.99%; die 194.08 x 122.04 um | run 04 |
+| SLVT share | at most 28% of cells | 445 of 47,308 (0.9%) | run 04 |
+| macro clocks ahead of their launching registers | about 60 ps | 57 to 76 ps at SS and 39 to 56 ps at FF as routed; no hold buffer on a macro input | run 04, `scripts/clock_report.tcl` |
+| scan chains | 16, none over 2% longer than the shortest | 16 of 664 to 665 flops, two lockup latches | run 04 |
+| cells | about 50,000 planned, corrected to 45,000 | 47,308 without taps and fill; the sign-off tool counts 36,650 | run 04 |
+| routing | M1 to M7 signal with no overflow, M8 and M9 power | M2 to M7, no overflow at global route, no router marker | run 04 |
+| DRC | clean | 145 of M6.W.2 and 21 of V7.M7.EN.1, all in the power grid | run 04, sign-off `drc` |
+| LVS | clean | pass (the kit has no LVS deck: the tool traces metal and vias to the cells' pins) | run 04 |
+| static IR drop | 2.4% per rail at the workload | 5.18% VDD, 5.37% VSS | run 04, sign-off `ir` |
+| equivalence, RTL to layout | proved | pass in functional mode | run 04, sign-off `equiv`, `rtl` |
+| line and branch coverage | 90% | pass | run 04, sign-off `coverage` |
+| mutants caught | 26 of 30, 14 of 20 in control | pass | run 04, sign-off `mutants` |
+| scan shift on the final netlist | every chain intact | 16 chains of 664 to 665 flops (0.15% spread), two lockup latches, pass | run 04, `scripts/scan_shift.sh` |
+| memory BIST on the final netlist | passes, and names a faulty macro | passes; a stuck bit in macro 12 sets its flag alone | run 04, `scripts/bist_netlist.sh` |
+| four-state check on the final netlist | no control output unknown after reset | pass from unknown, random and all-ones macro contents | run 04, `scripts/xcheck.sh netlist` |
+| clock insertion and skew (registers) | port registers within the tool's port-skew rule | `clk` 301.5 ps mean, 56.7 ps skew at SS (46.9 at FF); `ring_clk` 11.5 ps, `tck` 19.5 ps | run 04, `scripts/clock_report.tcl` |
 
-Closed: the specification, interface and review table; the RTL of every unit at
-full size; the reference model and a self-checking bench of eleven runs that
-passes with coverage and mutants; the four-state check; constraints of all
-four modes; the flow through global route with a designed clock tree and
-scan stitched by placement; the scan shift and netlist BIST checks; CI.
+Closed: the specification, interface and review table; the RTL of every unit
+at full size, frozen; the reference model and a self-checking bench of eleven
+runs with coverage and mutants; the four-state checks on the RTL and on the
+netlist; constraints of all four modes; the flow from synthesis to GDS with a
+designed clock tree, scan stitched by placement, a detailed route with no
+marker, fill and GDS; the sign-off run in all four modes; CI.
 
-Open: a converged detailed route, fill, GDS and the sign-off run in every
-mode; IR drop and power; the scan and BIST checks on the final netlist; the
-hand-off views; RTL freeze. Listed weaknesses:
+Open: hold at FF and TT, the power grid's two DRC rules and its static drop,
+an ECO round that works on the routed database, and the hand-off views
+(`make views` was not run on run 04). Listed weaknesses:
 
-- The first detailed route converged slowly, with 3,566 markers after its
-  third pass, mostly end-of-line and spacing on M2 and M3 while M5 and M7
-  stayed nearly empty (run 03); it was stopped before it finished.
+- The ECO stage's repair round is off. In run 04 it placed 168 delay cells,
+  but its incremental detailed route reported 645,937 markers a third of the
+  way through and was stopped, so the stage reports the misses and passes the
+  routed database on.
+- Detailed routing takes 2 h 27 min on 8 threads, most of it in the first
+  three passes on M2 and M3, so a run to GDS takes about three hours.
 - Two control mutants in the BIST survive (`rtl/bpu_mbist.v` lines 119 and
-  162). The first cannot change any output after reset, which the tool did not
-  prove within its time. The second shows only with a faulty macro, which the
-  RTL bench does not model; the netlist BIST simulation with an injected fault
-  is the test meant for it.
-- A redirect target waits for a credit when three redirects of one thread meet
-  a receiver that frees nothing in between (the interface states this).
-- The bump feed points in `signoff/bpu.toml` were computed once from the
-  outline and typed in; the script that computes them is not in the
-  repository yet.
+  162). The first cannot change any output after reset, which the tool did
+  not prove within its time. The second shows only with a faulty macro, which
+  the RTL bench does not model; the netlist BIST run with an injected fault is
+  the test meant for it.
+- A redirect target waits for a credit when three redirects of one thread
+  meet a receiver that frees nothing in between (the interface states this).
+- The netlist four-state runs read only the rows that two trained blocks
+  reach, on thread 0; a missed clear of other rows would not show there.
+
+## RTL freeze
+
+The RTL is frozen at commit 2a9b0f1, the last change to `rtl/`: the sign-off
+run found nothing in the logic that calls for a change. The outline is fixed
+at a die of 194.076 x 122.040 um (23,685 um2) with a core of 191.916 x
+119.880 um. From here an RTL change needs a reason from a report, a review
+finding or a failing test.
 
 ## Building
 
@@ -86,5 +105,14 @@ platform (`$FLOW_HOME/platforms/asap7`), and installs `jq` and `make` itself.
 
 `make ci` runs `signoff run signoff/bpu.toml --only lock,design,bench,mutants`,
 the flow through global placement, `signoff run --early` on the placed
-database, the floorplan check with its failing case, the four-state check
-with its failing case and the scan shift on the placed netlist.
+database, the floorplan check with its failing case, the four-state checks
+on the RTL and the placed netlist with their failing cases, the scan shift
+on the placed netlist, and the power feed-point check with its failing case.
+
+`make signoff` runs every stage to GDS, then `signoff run` with every group
+(recording its figures in `runs/signoff.csv`), then the project's own checks
+on the final netlist and layout: the four-state checks, the clock report, the
+floorplan check, the feed-point check, the scan shift and the memory BIST.
+A full run takes about four hours on 8 threads, 2.5 of them in detailed
+route. The feed points in `signoff/bpu.toml` are written by
+`scripts/bump_sources.tcl` from the floorplan.
