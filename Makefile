@@ -5,7 +5,7 @@ SIGNOFF = signoff run signoff/bpu.toml
 
 include flow/flow.mk
 
-.PHONY: bump-sources test-bump-sources ci signoff-early check-floorplan test-check-floorplan clean-flow signoff views \
+.PHONY: test-clock-report bump-sources test-bump-sources ci signoff-early check-floorplan test-check-floorplan clean-flow signoff views \
   xcheck test-xcheck xcheck-netlist test-xcheck-netlist scan-shift test-scan-shift bist-netlist
 
 # Continuous integration: the sources, bench and mutants, the flow through
@@ -17,7 +17,7 @@ ci:
 	$(MAKE) signoff-early
 	$(MAKE) check-floorplan test-check-floorplan
 	$(MAKE) xcheck test-xcheck xcheck-netlist test-xcheck-netlist scan-shift
-	$(MAKE) bump-sources test-bump-sources
+	$(MAKE) bump-sources test-bump-sources test-clock-report
 
 signoff-early: $(FLOW_BUILD)/3_place.odb
 	$(SIGNOFF) --early $(FLOW_BUILD)/3_place.odb
@@ -48,6 +48,15 @@ test-bump-sources: $(FLOW_BUILD)/2_floorplan.odb
 	  $(OPENROAD) scripts/bump_sources.tcl > $(FLOW_BUILD)/tests/bump_moved.log 2>&1
 	grep -q "does not hold the feed points" $(FLOW_BUILD)/tests/bump_moved.log
 	@echo "feed-point check fails as it should on a moved point"
+
+# The clock report must fail on the placed design, whose macros are clocked
+# with the registers, before any tree
+test-clock-report: $(FLOW_BUILD)/3_place.odb
+	mkdir -p $(FLOW_BUILD)/tests
+	! CLOCK_DB=$< CLOCK_REPORT=$(FLOW_BUILD)/tests/clock_report_placed.txt \
+	  $(OPENROAD) scripts/clock_report.tcl > $(FLOW_BUILD)/tests/clock_report_placed.log 2>&1
+	grep -q "macro clock arrivals are not ahead of the clk registers" $(FLOW_BUILD)/tests/clock_report_placed.log
+	@echo "clock report fails as it should on the placed design"
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)
