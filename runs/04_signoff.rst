@@ -133,10 +133,22 @@ Sign-off
    FAIL  ir           0 of 2 items passed
    N/A   frozen, rebuilt, antenna (the kit has no antenna rules)
 
-The constraint audits (``sdc``, ``constrained``, ``exceptions``, ``clocks``)
-and the checks after them (``levels``, ``goals``, ``faults``) were still
-running after 100 minutes, one port at a time in each mode, when this record
-was written; their verdict is not part of it.
+   PASS  exceptions, clocks, constrained, sdc, goals
+   N/A   levels (no hardened block), faults (none listed)
+   ERROR record (runs/signoff.csv had no row yet)
+
+The run took 100 minutes on 8 cores, 75 of them in the constraint audits,
+which walk every port in every mode one at a time. The tool's figures::
+
+   die_area_um2=23685 core_area_um2=23007 cell_area_um2=7830.6
+   wire_length_um=3.9818e+05 power_mw=77.135 period_ns=1.111 setup_slack_ns=0.0359
+   bench_blocks_per_kcycle=1000
+
+This first sign-off run was made by hand on the layout from the routed
+database, before the ECO stage passed it on. ``make signoff`` at 718909a then
+rebuilt fill and GDS (the same 90,395,946 bytes) and ran it again with
+``--record``. Its checks up to ``mutants`` gave the same lines, now marked
+open against ``signoff/pending``.
 
 Each miss stands in ``signoff/pending`` with its figure.
 
@@ -190,5 +202,7 @@ tool's drop at global route before routing again.
 Not run or not reached
 ----------------------
 
-The timing views were not written (``make views``), and the ECO stage made
-no repair. Run 04 is one pass; there was no second route in this session.
+``make views`` wrote the hand-off views of this layout: GDS, abstract LEF,
+netlist, an SDC per mode, and Liberty and SPEF at SS and FF, each corner in
+a session of its own. They were not compared with flat timing of the block.
+The ECO stage made no repair, and there was no second route.

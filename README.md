@@ -45,12 +45,14 @@ source.
 | LVS | clean | pass (the kit has no LVS deck: the tool traces metal and vias to the cells' pins) | run 04 |
 | static IR drop | 2.4% per rail at the workload | 5.18% VDD, 5.37% VSS | run 04, sign-off `ir` |
 | equivalence, RTL to layout | proved | pass in functional mode | run 04, sign-off `equiv`, `rtl` |
+| constraints | every path constrained, exceptions and clocks sound | pass (`sdc`, `constrained`, `exceptions`, `clocks`) | run 04 |
+| power at the workload | | 77.1 mW at TT | run 04, sign-off `power` |
 | line and branch coverage | 90% | pass | run 04, sign-off `coverage` |
 | mutants caught | 26 of 30, 14 of 20 in control | pass | run 04, sign-off `mutants` |
 | scan shift on the final netlist | every chain intact | 16 chains of 664 to 665 flops (0.15% spread), two lockup latches, pass | run 04, `scripts/scan_shift.sh` |
 | memory BIST on the final netlist | passes, and names a faulty macro | passes; a stuck bit in macro 12 sets its flag alone | run 04, `scripts/bist_netlist.sh` |
 | four-state check on the final netlist | no control output unknown after reset | pass from unknown, random and all-ones macro contents | run 04, `scripts/xcheck.sh netlist` |
-| clock insertion and skew (registers) | port registers within the tool's port-skew rule | `clk` 301.5 ps mean, 56.7 ps skew at SS (46.9 at FF); `ring_clk` 11.5 ps, `tck` 19.5 ps | run 04, `scripts/clock_report.tcl` |
+| clock insertion and skew (registers) | port registers within the tool's port-skew rule | `clk` 301.5 ps mean, 56.7 ps skew at SS (46.9 at FF); `ring_clk` 11.5 ps, `tck` 19.5 ps; the tool's clock checks pass | run 04, `scripts/clock_report.tcl` |
 
 Closed: the specification, interface and review table; the RTL of every unit
 at full size, frozen; the reference model and a self-checking bench of eleven
@@ -60,8 +62,10 @@ designed clock tree, scan stitched by placement, a detailed route with no
 marker, fill and GDS; the sign-off run in all four modes; CI.
 
 Open: hold at FF and TT, the power grid's two DRC rules and its static drop,
-an ECO round that works on the routed database, and the hand-off views
-(`make views` was not run on run 04). Listed weaknesses:
+and an ECO round that works on the routed database. The hand-off views of
+run 04 were written by `make views` (GDS, LEF, netlist, an SDC per mode, and
+Liberty and SPEF at SS and FF, each corner in a session of its own); they
+have not been checked against flat timing of the block. Listed weaknesses:
 
 - The ECO stage's repair round is off. In run 04 it placed 168 delay cells,
   but its incremental detailed route reported 645,937 markers a third of the
