@@ -2,8 +2,9 @@ Integration notes
 =================
 
 ``bpu`` is one hard block per core, 96 copies on the die. It is delivered as
-GDS, LEF, Liberty for the slow, typical and fast corners, the final netlist,
-SPEF and the SDC of each mode, all built by ``make views``. This page lists
+GDS, an abstract LEF, Liberty and SPEF for the slow and fast corners, the
+final netlist and the SDC of each mode, all built by ``make views``, each
+corner in a session of its own. This page lists
 what the core around it must provide.
 
 Placement and pins
