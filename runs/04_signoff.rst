@@ -147,8 +147,13 @@ which walk every port in every mode one at a time. The tool's figures::
 This first sign-off run was made by hand on the layout from the routed
 database, before the ECO stage passed it on. ``make signoff`` at 718909a then
 rebuilt fill and GDS (the same 90,395,946 bytes) and ran it again with
-``--record``. Its checks up to ``mutants`` gave the same lines, now marked
-open against ``signoff/pending``.
+``--record``. It gave the same lines and figures, with each miss marked open
+against ``signoff/pending``, and ended::
+
+   SIGNOFF OPEN bpu (not signed off): 25 passed; open: ir, drc, slack;
+   not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures are in ``runs/signoff.csv``.
 
 Each miss stands in ``signoff/pending`` with its figure.
 

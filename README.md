@@ -17,8 +17,9 @@ in [runs/](runs/README.rst).
 
 ## Status
 
-**Not signed off.** Run 04 took the design from an empty build folder to GDS
-and through the sign-off command in all four modes at SS, TT and FF. The
+**Not signed off** (`SIGNOFF OPEN`). Run 04 took the design from an empty
+build folder to GDS and through the sign-off command in all four modes at
+SS, TT and FF; its figures are in [runs/signoff.csv](runs/signoff.csv). The
 logic, function and most layout checks pass. Three checks fail: hold by
 6.6 ps at FF on 21 endpoints, two rules of the DRC deck in the power grid's
 via stacks, and static IR drop at 5.2% and 5.4% against 2.4%. Each stands in
