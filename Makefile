@@ -6,7 +6,8 @@ SIGNOFF = signoff run signoff/bpu.toml
 include flow/flow.mk
 
 .PHONY: test-clock-report bump-sources test-bump-sources ci signoff-early check-floorplan test-check-floorplan clean-flow signoff views \
-  xcheck test-xcheck xcheck-netlist test-xcheck-netlist scan-shift test-scan-shift bist-netlist prove-mutants
+  xcheck test-xcheck xcheck-netlist test-xcheck-netlist scan-shift test-scan-shift bist-netlist prove-mutants \
+  views-check test-views-check
 
 # Continuous integration: the sources, bench and mutants, the flow through
 # global placement, the constraints on the placed design, and the floorplan
@@ -117,3 +118,15 @@ views: final
 	mkdir -p build/views
 	cp $(FLOW_BUILD)/6_final.gds build/views/bpu.gds
 	for view in $(VIEWS); do VIEW=$$view $(OPENROAD) flow/views.tcl > build/views/$$view.log 2>&1 || { tail -20 build/views/$$view.log; exit 1; }; done
+
+# The Liberty models in build/views against flat timing of the netlist and
+# SPEF there, as they stand. A copy of the models with one input's checks
+# 30 ps short must fail, and show those 30 ps.
+views-check:
+	scripts/views_check.sh
+
+test-views-check:
+	! scripts/views_check.sh fault
+	grep -q "^fault seen: " build/views_check/compare_fault.log
+	tail -1 build/views_check/compare_fault.log | grep -q "^VIEWS FAIL: "
+	@echo "views check fails as it should on a model 30 ps optimistic at one input"

@@ -72,3 +72,30 @@ shifted at 50 MHz with ``test_mode`` and ``scan_en`` at 1. The TAP joins the
 core's 1149.1 chain between ``tdi`` and ``tdo``; its instructions are in the
 interface document. Memory BIST is started with ``MBIST_CTRL`` and read with
 ``MBIST_STATUS``, and runs at the functional core clock.
+
+Timing models
+-------------
+
+``make views-check`` compares the Liberty models with flat timing of the
+block in the functional mode, setup at SS and hold at FF, port by port. Each
+port is timed once on the netlist with its SPEF and once through the model,
+which is placed in a wrapper with the same ports. The wrapper takes the
+handed-off SDC, except that a port delay given against a register's clock
+pin is moved by that pin's clock arrival in the flat run, and these
+constraints give the flat slacks again on the netlist to within 0.01 ps. The
+model may be optimistic by 3 ps at most at any port, under half the 8 ps hold
+uncertainty, so that it cannot hide a real violation at the level above, and
+its pessimism is reported beside it. ``make test-views-check`` runs the same
+comparison on copies of the models with one input's setup and hold checks
+30 ps short, which must fail and show those 30 ps.
+
+On run 04's views the check fails. The models are optimistic at every
+port at FF and at most inputs at SS: inputs by 18 to 28.5 ps in setup and
+4.5 to 14.6 ps in hold, outputs by 7.0 to 23.2 ps in hold, and the reset and
+stop-ID inputs by up to 272.5 ps in setup, whose flat bound ignores the
+clock latency. The checks in the models carry no on-chip variation, and each
+output has only its latest clock-to-output arrival, so hold at the level
+above sees the slow path. Through the FF model, the flat hold misses at
+``scan_in[15]`` (-7.2 ps) and ``ftq_credit`` (-0.8 ps) read as met. Until the
+models pass, the level above must time the block from its netlist and SPEF
+and use the models for planning only.
