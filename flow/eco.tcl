@@ -1,72 +1,74 @@
 # Timing ECO on the routed bpu, before fill
 
-# Analysis session: parasitics are extracted at both corners, and the hold
-# endpoints that func misses at FF are listed for the edit session
-# (flow/eco_edit.tcl). Extraction drops the router's patches from the
-# database, so this session saves nothing.
+# Analysis sessions, one corner each as in the sign-off run: FF lists the
+# func hold endpoints under the margin, SS keeps those with setup to spare
+# and writes the list for the edit session (flow/eco_edit.tcl). Extraction
+# drops the router's patches from the database, so neither session saves it.
 source flow/lib.tcl
+source flow/extract.tcl
 set start [clock milliseconds]
-load_stage_corners 5_route
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
+set corner $::env(ECO_CORNER)
+source $kit(dir)/liberty_suppressions.tcl
+foreach lib [corner_libraries $corner] {
+  read_liberty $lib
+}
+read_db $build/5_route.odb
 set_wire_parasitics
-set_routing_layers -signal [join $route(signal_layers) -] -clock [join $route(clock_layers) -]
 set ::clock_tree_built 1
 set_dont_use $synth(dont_use)
-
-proc extract {} {
-  global kit
-  extract_parasitics -ext_model_file $kit(dir)/rcx_patterns.rules
-}
-
-# Worst setup at the slow corner and hold at the fast one in func. The other
-# modes were clean at global route and are judged by the sign-off run: one
-# session holds one mode's constraints only.
-proc func_slacks {file} {
-  set setup [sta::worst_slack -max -scene slow]
-  set hold [sta::worst_slack -min -scene fast]
-  set line [format "func setup %.1f ps at SS, hold %.1f ps at FF" $setup $hold]
-  set report [open $file w]
-  puts $report $line
-  close $report
-  puts "eco: $line"
-  return [list $setup $hold]
-}
-
 read_constraints func
-extract
-lassign [func_slacks $build/reports/eco_before.txt] setup hold
-report_stage_timing $build/reports/eco_timing_before.txt
+extract_spef $build/reports/eco_$corner.spef
 
-# Hold endpoints at FF with setup to spare, each with the number of delay
-# cells that its miss needs; the edit session places them
-set found {}
-foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_count 100000 \
-    -endpoint_path_count 1 -slack_max $eco(hold_margin)] {
-  lappend found [list [get_full_name [$path_end pin]] [get_property $path_end slack]]
+# Func only: the other modes were clean at global route and are judged by
+# the sign-off run, and one session holds one mode's constraints
+set report [open $build/reports/eco_timing_$corner.txt w]
+foreach side {max min} {
+  sta::redirect_string_begin
+  report_checks -path_delay $side -group_path_count 1 -format end
+  puts $report [sta::redirect_string_end]
 }
-set list [open $build/reports/eco_endpoints.txt w]
-puts $list "# endpoint, delay cells ($eco(hold_cell), $eco(hold_cell_delay) ps each at FF)"
-set listed 0
-set skipped 0
-foreach entry $found {
-  lassign $entry name slack
-  set pin [get_pins $name]
-  if {[get_property $pin slack_max] < $eco(hold_setup_room)} {
-    puts "eco: $name misses hold with too little setup to spare"
-    incr skipped
-    continue
+close $report
+
+if {$corner eq "FF"} {
+  # Pins that the edit session's earlier routes named belong to the last run
+  file delete $build/reports/eco_clear_pins.txt
+  set hold [sta::worst_slack -min]
+  puts [format "eco: func hold %.1f ps at FF" $hold]
+  set list [open $build/reports/eco_hold.txt w]
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max $eco(hold_margin)] {
+    puts $list "[get_full_name [$path_end pin]] [get_property $path_end slack]"
   }
-  set cells [expr {int(ceil(($eco(hold_margin) - $slack) / $eco(hold_cell_delay)))}]
-  puts $list "$name $cells"
-  incr listed
+  close $list
+} else {
+  # Each endpoint with setup to spare gets the delay cells that its miss
+  # needs; the edit session places them
+  set setup [sta::worst_slack -max]
+  puts [format "eco: func setup %.1f ps at SS" $setup]
+  set list [open $build/reports/eco_endpoints.txt w]
+  puts $list "# endpoint, delay cells ($eco(hold_cell), $eco(hold_cell_delay) ps each at FF)"
+  set listed 0
+  set skipped 0
+  set hold_list [open $build/reports/eco_hold.txt]
+  while {[gets $hold_list line] >= 0} {
+    lassign $line name slack
+    if {[get_property [get_pins $name] slack_max] < $eco(hold_setup_room)} {
+      puts "eco: $name misses hold with too little setup to spare"
+      incr skipped
+      continue
+    }
+    set cells [expr {int(ceil(($eco(hold_margin) - $slack) / $eco(hold_cell_delay)))}]
+    puts $list "$name $cells"
+    incr listed
+  }
+  close $hold_list
+  close $list
+  puts "eco: $listed hold endpoints under $eco(hold_margin) ps at FF listed, $skipped without setup room"
+  if {$setup < 0} {
+    puts "eco: func misses setup, which this stage does not repair"
+  }
+  if {!$eco(repair) || $listed == 0} {
+    file delete $build/reports/eco_endpoints.txt
+  }
 }
-close $list
-puts "eco: [llength $found] hold endpoints under $eco(hold_margin) ps at FF, $listed listed, $skipped without setup room"
-if {$setup < 0} {
-  puts "eco: func misses setup, which this stage does not repair"
-}
-if {!$eco(repair) || $listed == 0} {
-  file delete $build/reports/eco_endpoints.txt
-}
-puts "eco analysis: [elapsed $start]"
+puts "eco analysis at $corner: [elapsed $start]"

@@ -77,6 +77,29 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# A route that stopped on a pin without access point (DRT-1231) names it;
+# that pin's net was not touched by the edit, but its wires go too
+# (flow/eco_edit.sh runs the session again with the pins listed)
+set cleared 0
+if {[file exists $build/reports/eco_clear_pins.txt]} {
+  set list [open $build/reports/eco_clear_pins.txt]
+  while {[gets $list pin] >= 0} {
+    if {[string trim $pin] eq ""} continue
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: no instance for pin $pin that an earlier route named"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco: no net on pin $pin that an earlier route named"
+    }
+    dict set nets [[$iterm getNet] getName] [$iterm getNet]
+    incr cleared
+  }
+  close $list
+}
+puts "eco: $cleared pins named by earlier routes"
 foreach net [dict values $nets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -90,14 +113,36 @@ foreach {layer adjustment} $global_routing(layer_adjustment) {
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/eco_congestion.rpt
 set_thread_count $eco(threads)
 
-# A route that stops leaves the routed database to pass on unrepaired, and
-# says so in the stage's report, so that sign-off judges the misses
-if {[catch {detailed_route -droute_end_iter $detailed_routing(end_iteration) \
-    -output_drc $build/reports/eco_drc.rpt -verbose 1} message]} {
+# A route that stops on pins without access point lists them and exits 3,
+# so that flow/eco_edit.sh runs the session again with their nets cleared.
+# A route that stops otherwise, or on the last attempt, leaves the routed
+# database to pass on unrepaired, and says so in the stage's report, so
+# that sign-off judges the misses.
+proc route {} {
+  global build detailed_routing
+  detailed_route -droute_end_iter $detailed_routing(end_iteration) \
+    -output_drc $build/reports/eco_drc.rpt -verbose 1
+}
+if {[catch {tee -variable route_log route} message]} {
+  set pins {}
+  foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
+    lappend pins $pin
+  }
+  set attempt [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 1}]
+  set attempts [expr {[info exists ::env(ECO_ATTEMPTS)] ? $::env(ECO_ATTEMPTS) : 1}]
+  if {$message eq "DRT-1231" && [llength $pins] > 0 && $attempt < $attempts} {
+    set list [open $build/reports/eco_clear_pins.txt a]
+    foreach pin $pins {
+      puts $list $pin
+    }
+    close $list
+    puts "eco: attempt $attempt stopped on [join $pins {, }] without access point; their nets are cleared in the next"
+    exit 3
+  }
   set report [open $build/reports/eco_result.txt w]
-  puts $report "eco: the route stopped ($message); the routed database passes on unrepaired"
+  puts $report "eco: the route stopped ($message [join $pins {, }]) on attempt $attempt of $attempts; the routed database passes on unrepaired"
   close $report
-  puts "eco: the route stopped ($message); the routed database passes on unrepaired"
+  puts "eco: the route stopped ($message) on attempt $attempt of $attempts; the routed database passes on unrepaired"
   file copy -force $build/5_route.odb $build/5_3_eco.odb
   file mtime $build/5_3_eco.odb [clock seconds]
   exit
@@ -106,6 +151,6 @@ global_connect
 check_supplies
 save_stage 5_3_eco
 set report [open $build/reports/eco_result.txt w]
-puts $report "eco: $count delay cells at [llength $endpoints] endpoints, routed"
+puts $report "eco: $count delay cells at [llength $endpoints] endpoints, routed, with the nets of $cleared pins that earlier routes named cleared too"
 close $report
 puts "eco edit: [elapsed $start]"

@@ -16,7 +16,7 @@ PLACE_INPUTS = $(FLOW_BUILD)/2_floorplan.odb flow/lib.tcl flow/place.tcl flow/sc
 CTS_INPUTS = $(FLOW_BUILD)/3_place.odb flow/lib.tcl flow/cts.tcl $(CONSTRAINTS)
 GRT_INPUTS = $(FLOW_BUILD)/4_cts.odb flow/lib.tcl flow/global_route.tcl $(CONSTRAINTS)
 ROUTE_INPUTS = $(FLOW_BUILD)/5_1_grt.odb flow/lib.tcl flow/route.tcl
-ECO_INPUTS = $(FLOW_BUILD)/5_route.odb flow/lib.tcl flow/eco.tcl flow/eco_edit.tcl $(CONSTRAINTS)
+ECO_INPUTS = $(FLOW_BUILD)/5_route.odb flow/lib.tcl flow/extract.tcl flow/eco.tcl flow/eco_edit.tcl flow/eco_edit.sh $(CONSTRAINTS)
 FINAL_INPUTS = $(FLOW_BUILD)/5_3_eco.odb flow/lib.tcl flow/final.tcl flow/gds.py
 
 # hash FILE, INPUTS, SETTINGS
@@ -92,8 +92,9 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/route.hash
 # session that lists the hold endpoints saves nothing, and the edit session
 # works on the routed database as the router left it
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/eco.hash
-	$(call run,5_3_eco,$(OPENROAD) flow/eco.tcl)
-	$(call run,5_3_eco_edit,$(OPENROAD) flow/eco_edit.tcl)
+	$(call run,5_3_eco_FF,ECO_CORNER=FF $(OPENROAD) flow/eco.tcl)
+	$(call run,5_3_eco_SS,ECO_CORNER=SS $(OPENROAD) flow/eco.tcl)
+	$(call run,5_3_eco_edit,flow/eco_edit.sh)
 
 # The final database and DEF, then the GDS streamed from that DEF
 $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/final.hash

@@ -2,6 +2,7 @@
 # or lib-CORNER (SS or FF), which also writes that corner's SPEF.
 
 source flow/lib.tcl
+source flow/extract.tcl
 set views build/views
 file mkdir $views
 set view $::env(VIEW)
@@ -15,9 +16,7 @@ if {[regexp {^lib-(SS|FF)$} $view -> corner]} {
   }
   read_db $build/6_final.odb
   set_wire_parasitics
-  extract_parasitics -ext_model_file $kit(dir)/rcx_patterns.rules
-  write_spef $views/bpu_$corner.spef
-  read_spef $views/bpu_$corner.spef
+  extract_spef $views/bpu_$corner.spef
 
   # The model would count the ports' driving cell into every arc, so the
   # constraints are read without it.
@@ -30,7 +29,7 @@ if {[regexp {^lib-(SS|FF)$} $view -> corner]} {
   # that the layout's mean clock arrival picked
   load_stage 6_final
   set_wire_parasitics
-  extract_parasitics -ext_model_file $kit(dir)/rcx_patterns.rules
+  extract_spef $build/reports/views_$mode.spef
   set ::clock_tree_built 1
   read_constraints $mode
   write_sdc -no_timestamp $views/bpu_$mode.sdc

@@ -5,6 +5,7 @@
 # output file.
 
 source flow/lib.tcl
+source flow/extract.tcl
 set database [expr {[info exists ::env(CLOCK_DB)] ? $::env(CLOCK_DB) : "$build/6_final.odb"}]
 set output [expr {[info exists ::env(CLOCK_REPORT)] ? $::env(CLOCK_REPORT) : "$build/reports/clock_report.txt"}]
 
@@ -28,12 +29,7 @@ foreach net [$block getNets] {
 }
 if {$routed} {
   set_wire_parasitics
-  extract_parasitics -ext_model_file $kit(dir)/rcx_patterns.rules
-  set spef [file rootname $output].spef
-  write_spef $spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
+  extract_spef [file rootname $output].spef
 } else {
   set_wire_parasitics
   set_wire_rc -clock -layer $cts(wire_layer)
