@@ -69,8 +69,8 @@ counted at 12 ps) that it needs; the second loads the routed database as the
 router left it, places the cells, legalizes only them and routes the touched
 nets again. Run 04's round edited the extracted database, which has lost the
 router's patches, and its route reported 645,937 markers. On run 04's routed
-database the new stage listed 471 endpoints (the flow's extraction reads
-hold about 20 ps worse than the sign-off tool) and placed 551 cells; its
+database the new stage listed 471 endpoints (its timing had no wires, as
+found later and described below) and placed 551 cells; its
 trial route on 3 threads had 967 markers at 80% of its first pass after
 64 minutes, when it was stopped to free the cores.
 
@@ -154,10 +154,12 @@ The ECO stage's edit session stopped 21 minutes into its route::
 
    [ERROR DRT-1231] Pin u_select.f1_address\[137\]_reg/SE does not have access point
 
-It had placed 563 delay cells at the 478 endpoints and released 925 nets,
-and one of the cells had been legalized against that register. The edit now
-keeps two free sites beside each new cell, and a route that stops passes the
-routed database on with the reason in the stage's report.
+It had placed 563 delay cells at the 478 endpoints and released 925 nets.
+The edit was changed to keep two free sites beside each new cell, on the
+guess that a cell had been legalized against that register, and a route
+that stops now passes the routed database on with the reason in the stage's
+report. A later look at the placement showed no new cell within 2 um of the
+register.
 
 Meanwhile ``signoff run`` with every group ran on fill and GDS made from the
 routed database before the ECO (the stage's own final script, on a copy of
@@ -194,16 +196,62 @@ now holds this one row; the rows of hold at TT, the two DRC rules and the
 drop are removed, and with them this run's verdict would have been
 ``SIGNOFF OPEN`` with hold at FF its only miss.
 
-Not run or not reached
-----------------------
+The ECO's analysis
+------------------
 
-The ECO with the padded cells stopped again on the same pin, 20 minutes
-into its route (``u_select.f1_address[137]_reg/SE``, no access point), so
-the stage passed the routed database on unrepaired, as it now does, and the
-flow made fill and GDS from it: ``build/flow/6_final`` is the layout that the
-sign-off run above judged. The pin is not beside a new cell, so the next
-step is the one the router's message points to: destroy the wires of the
-net on that pin as well, and route again. There is no ``make signoff`` of
-run 05 and no ``runs/signoff.csv`` row for it. The project's own checks
-(scan shift, BIST, four-state, clock report, floorplan) and the views were
-not run on this layout.
+The first ECO analysis of run 05 read hold at FF 23 ps worse than the
+sign-off tool (-27.6 ps against -4.0 ps) and listed 478 endpoints. The
+reason was in the flow, not in the extraction rules. After
+``extract_parasitics`` the timer reported::
+
+   Found 48653 unannotated drivers.
+
+In this OpenROAD the extracted parasitics reach the timer only through a
+SPEF, and the stage had timed every net without its wire. The clock tree
+then read 109 ps of insertion to ``u_mbist.read2_q_reg`` at FF, where the
+sign-off tool reads 193 ps. The stage now writes the SPEF and reads it
+back (``flow/extract.tcl``, with the kit's cut resistances as the sign-off
+extraction sets them), and times each corner in a session of its own. On
+the same routed database it then reads what the sign-off run read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - analysis
+     - func hold at FF (ps)
+     - endpoints under 0 / under 5 ps
+     - func setup at SS (ps)
+   * - without wires (first ECO)
+     - -27.6
+     - 103 / 478
+     - +260.4
+   * - through the SPEF
+     - -4.0
+     - 13 / 138
+     - +36.1
+   * - sign-off run, before the ECO
+     - -4.0
+     - 11 (in ``slack``)
+     - +36.1
+
+The views and the clock report extract the same way now. Run 04's views
+had read their SPEF back, but the SDC views were written from a session
+without wires, so their reference registers were picked from clock
+arrivals without wires.
+
+Pins without access point
+-------------------------
+
+The edit with 563 cells, padded, stopped on the same SE pin again. With that
+pin's net cleared as well (926 nets), its route went on for 58 minutes and
+stopped in its third pass on another register's scan enable::
+
+   [ERROR DRT-1231] Pin u_update.g_entry\[5\].data\[107\]_reg/SE does not have access point
+
+The edit with 138 cells, from the corrected analysis, stopped again on
+``u_select.f1_address[137]_reg/SE`` 20 minutes in, so the pin fails in any
+route of this database, whatever the edit. It is not beside a new cell, and
+the edit does not touch its net. The stage now runs
+the edit again while its route names such pins (``flow/eco_edit.sh``), each
+time clearing the wires of the nets on every pin named so far, and the
+router connects them afresh.

@@ -74,10 +74,18 @@ and Liberty and SPEF at SS and FF, each corner in a session of its own);
 they have not been checked against flat timing of the block, nor written for
 run 05. Listed weaknesses:
 
-- The ECO stage has not yet finished a route. In run 05 its edit stopped
-  twice on DRT-1231 at the same register's SE pin, the second time with two
-  free sites beside each new delay cell; a stopped route now passes the
-  routed database on unrepaired, so that sign-off judges the misses.
+- The ECO stage has not yet finished a route. Its analysis timed the
+  design without wires until commit 26a5fa5 (extracted parasitics reach the
+  timer only through a SPEF here), and so listed 478 endpoints where sign-off
+  misses 11; it now reads what sign-off reads and lists 138. Every route of
+  run 05's database stops on DRT-1231 at `u_select.f1_address[137]_reg/SE`,
+  which no edit touches; the stage now clears the nets of such pins and
+  routes again.
+- The Liberty models that `make views` writes are optimistic against flat
+  timing (`make views-check` fails on run 04's): inputs by up to 28.5 ps in
+  setup at SS, outputs by up to 23.2 ps in hold at FF, and through the FF
+  model two flat hold misses read as met. The level above must time the
+  block from its netlist and SPEF (doc/integration.rst, Timing models).
 - Detailed routing takes about 2.5 hours (run 04 on 8 threads, run 05 on
   12), most of it in the first three passes on M2 and M3, so a run to GDS
   takes about four hours and a sign-off run almost two more.
@@ -110,6 +118,7 @@ platform (`$FLOW_HOME/platforms/asap7`), and installs `jq` and `make` itself.
     make check-floorplan # the placed design against the floorplan targets
     make signoff         # every stage to GDS, the sign-off run and the project's checks
     make views           # GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode
+    make views-check     # the Liberty models of build/views against flat timing at SS and FF
     scripts/xcheck.sh    # four-state run: no control output unknown after reset
     scripts/xcheck.sh netlist  # the same on the newest netlist, from unknown, random and all-ones macros
     scripts/scan_shift.sh    # shift through every chain of the newest netlist
