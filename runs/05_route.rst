@@ -255,3 +255,54 @@ the edit does not touch its net. The stage now runs
 the edit again while its route names such pins (``flow/eco_edit.sh``), each
 time clearing the wires of the nets on every pin named so far, and the
 router connects them afresh.
+
+The ECO
+-------
+
+With both named pins' nets cleared, the edit routed clean. It placed 138
+delay cells (HB2xp67) at the 138 endpoints that the corrected analysis
+listed, one at each, and released 278 nets. The router's passes, on
+8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+   * - markers
+     - 757
+     - 501
+     - 497
+     - 5
+     - 0
+   * - time (min)
+     - 39
+     - 41
+     - 22
+     - 22
+     - 1
+
+The edit session took 135.5 minutes with a peak of 25.3 GB, most of it in
+the first two passes, which go over the whole die however small the change.
+Fill and GDS followed in 3.7 minutes. The flow's own analysis of the ECO'd
+database, one session per mode and corner with the SPEF read back:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - hold at FF (ps)
+     - setup at SS (ps)
+   * - func
+     - +4.1 (before: -4.0)
+     - +36.1 (before: +36.1)
+   * - capture, mbist
+     - +4.1
+     -
+   * - shift
+     - +5.0
+     -
