@@ -306,3 +306,61 @@ database, one session per mode and corner with the SPEF read back:
    * - shift
      - +5.0
      -
+
+Sign-off after the ECO
+----------------------
+
+``signoff run`` with every group, on 12 cores, took 46 minutes on fill and
+GDS of the ECO'd database, with ``signoff/pending`` emptied::
+
+   PASS  lock, size, structure, design, placement, bench, grid, coverage,
+         crossings, equiv, lvs, rtl, parasitics, electrical, slack, corners,
+         macros, gatesim, power, routing, drc, mutants, ir, exceptions,
+         clocks, constrained, sdc, goals
+   N/A   frozen, rebuilt, antenna, levels, faults, record
+   SIGNOFF PASS bpu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before the ECO
+     - after
+   * - hold at FF, every mode (ps)
+     - -4.0, 11 endpoints
+     - +4.1
+   * - hold at TT / SS (ps)
+     - met
+     - +9.5 / +17.3
+   * - func setup at SS / TT / FF (ps)
+     - +36.1 / +292.5 / +348.2
+     - +36.1 / +292.1 / +347.9
+   * - drop VDD / VSS
+     - 1.31% / 1.70%
+     - 1.31% / 1.70%
+   * - power at TT (mW)
+     - 77.2
+     - 77.2
+   * - cell area (um2)
+     - 7,830.6
+     - 7,840.3
+   * - router markers; deck markers beyond the stock rules
+     - 0; none
+     - 0; none
+
+The project's checks ran beside it on the same netlist and layout, each
+passing: the four-state runs on the RTL and on the netlist from unknown,
+random and all-ones macros, the feed points, the clock report (``clk``
+303.3 ps mean and 57.5 ps skew at SS, macros 58 to 75 ps ahead), the
+floorplan check (SLVT 444 of 47,443 cells), the scan shift (16 chains of 664
+to 665 flops) and the memory BIST through the TAP (a stuck bit in macro 12
+sets its flag alone).
+
+Not run
+-------
+
+These steps are those of ``make signoff``, run as separate commands so that
+the project's checks ran beside the sign-off run rather than after it; one
+``make signoff`` of run 05 from an empty build folder has not been run. The
+hand-off views were not written for run 05, and ``make views-check`` fails
+on run 04's (doc/integration.rst, Timing models).

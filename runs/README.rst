@@ -59,12 +59,12 @@ of setup uncertainty; placement timing uses ideal clocks and estimated wires.
      - 7,831
      - `04_signoff.rst`
    * - 05
-     - cce1823
-     - detailed route; sign-off groups on the routed layout before the ECO
-     - met at every corner (sign-off)
+     - cce1823, ECO 26a5fa5
+     - GDS after a hold ECO; sign-off in every group: SIGNOFF PASS
+     - +36.1 (sign-off)
      - 0
-     - -4.0 at FF on 11 endpoints (sign-off)
+     - +4.1 at FF (sign-off)
      - 0
      - 0 router markers; deck: none beyond the stock rules
-     - 7,830 at global route
+     - 7,840
      - `05_route.rst`
