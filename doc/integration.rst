@@ -89,13 +89,14 @@ its pessimism is reported beside it. ``make test-views-check`` runs the same
 comparison on copies of the models with one input's setup and hold checks
 30 ps short, which must fail and show those 30 ps.
 
-On run 04's views the check fails. The models are optimistic at every
-port at FF and at most inputs at SS: inputs by 18 to 28.5 ps in setup and
-4.5 to 14.6 ps in hold, outputs by 7.0 to 23.2 ps in hold, and the reset and
-stop-ID inputs by up to 272.5 ps in setup, whose flat bound ignores the
+On run 05's views the check fails. The models are optimistic at every
+port at FF and at most inputs at SS: inputs by up to 28.0 ps in setup and
+4.7 to 14.7 ps in hold, outputs by 6.7 to 23.2 ps in hold, and the reset and
+stop-ID inputs by up to 271.0 ps in setup, whose flat bound ignores the
 clock latency. The checks in the models carry no on-chip variation, and each
 output has only its latest clock-to-output arrival, so hold at the level
-above sees the slow path. Through the FF model, the flat hold misses at
-``scan_in[15]`` (-7.2 ps) and ``ftq_credit`` (-0.8 ps) read as met. Until the
-models pass, the level above must time the block from its netlist and SPEF
-and use the models for planning only.
+above sees the slow path. Flat, the block meets hold at FF at every port
+(5.2 ps at the least at an input), but through the model a miss of up to
+23 ps at the level above would read as met. Until the models pass, the level
+above must time the block from its netlist and SPEF and use the models for
+planning only.

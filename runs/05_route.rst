@@ -361,6 +361,12 @@ Not run
 
 These steps are those of ``make signoff``, run as separate commands so that
 the project's checks ran beside the sign-off run rather than after it; one
-``make signoff`` of run 05 from an empty build folder has not been run. The
-hand-off views were not written for run 05, and ``make views-check`` fails
-on run 04's (doc/integration.rst, Timing models).
+``make signoff`` of run 05 from an empty build folder has not been run.
+``make views`` then wrote run 05's hand-off views, and ``make views-check``
+fails on them::
+
+   VIEWS FAIL: the model is optimistic by more than 3.0 ps at 871 ports at SS, by up to 271.0 ps at rst_n (and 1 more)
+
+Flat, hold at FF is 5.2 ps at the least at an input and 34.2 ps at an
+output; through the FF model outputs read up to 23.2 ps better
+(doc/integration.rst, Timing models).

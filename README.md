@@ -70,15 +70,15 @@ marker, a hold ECO on the routed layout, fill and GDS; a power grid that
 meets the drop limit and the deck; the sign-off run in all four modes, which
 passes; CI.
 
-Open: the hand-off views of run 05 have not been written. Run 04's views
-(`make views`: GDS, LEF, netlist, an SDC per mode, and Liberty and SPEF at SS
-and FF, each corner in a session of its own) fail the new comparison with
-flat timing. Listed weaknesses:
+Open: the hand-off views of run 05 (`make views`: GDS, LEF, netlist, an
+SDC per mode, and Liberty and SPEF at SS and FF, each corner in a session of
+its own) are written, but their Liberty models fail the comparison with flat
+timing. Listed weaknesses:
 
 - The Liberty models that `make views` writes are optimistic against flat
-  timing (`make views-check` fails on run 04's): inputs by up to 28.5 ps in
-  setup at SS, outputs by up to 23.2 ps in hold at FF, and through the FF
-  model two flat hold misses read as met. The level above must time the
+  timing (`make views-check` fails on run 05's): inputs by up to 28.0 ps in
+  setup at SS and 14.7 ps in hold at FF, outputs by up to 23.2 ps in hold at
+  FF, and the reset inputs by up to 271.0 ps. The level above must time the
   block from its netlist and SPEF (doc/integration.rst, Timing models).
 - Every detailed route of run 05's database stops on DRT-1231 (a pin without
   access point) at `u_select.f1_address[137]_reg/SE`, a scan enable that no
