@@ -144,6 +144,21 @@ set_false_path -hold -from $asynchronous_inputs
 set_input_delay -max [expr {$test_period / 2.0}] {*}$test_clock [get_ports trst_n]
 set_input_delay -min 0 {*}$test_clock [get_ports trst_n]
 
+# The release reaches the falling-edge TAP registers (instruction, BIST start
+# and TDO) at the falling edge that ends the budget, so their recovery is
+# timed against the next falling edge, one period later, and their removal
+# stays where it was. The release is held at Test-Logic-Reset by TMS at 1,
+# and in that state the instruction and BIST start registers load their reset
+# values on a falling edge, so at the first falling edge they hold the same
+# value whether the clear or the clock wins (proof: make prove-tap-release,
+# which fails on a TAP whose reset state loads another value). TDO drives
+# only the tdo port, is reloaded on every falling edge, and is read by the
+# tester only in Shift-IR or Shift-DR, four rising edges after Test-Logic-Reset
+# at the earliest.
+set tap_falling_edge [get_cells {u_tap.ir_q*_reg u_tap.start_q_reg u_tap.tdo_q_reg}]
+set_multicycle_path -setup 2 -from [get_ports trst_n] -to $tap_falling_edge
+set_multicycle_path -hold 1 -from [get_ports trst_n] -to $tap_falling_edge
+
 if {$shift_mode} {
   # CTRL and HOLD enter core synchronizers. In shift scan_en selects SI, so
   # their D inputs capture nothing and only setup is timed there. Scan chain
