@@ -6,7 +6,7 @@ SIGNOFF = signoff run signoff/bpu.toml
 include flow/flow.mk
 
 .PHONY: test-clock-report bump-sources test-bump-sources ci signoff-early check-floorplan test-check-floorplan clean-flow signoff views \
-  xcheck test-xcheck xcheck-netlist test-xcheck-netlist scan-shift test-scan-shift bist-netlist prove-mutants \
+  xcheck test-xcheck xcheck-netlist test-xcheck-netlist scan-shift test-scan-shift bist-netlist prove-mutants prove-tap-release \
   views-check test-views-check test-views-lef pin-table check-pin-table test-pin-table picture test-picture
 
 # Continuous integration: the sources, bench and mutants, the flow through
@@ -14,7 +14,7 @@ include flow/flow.mk
 # and scan targets
 ci:
 	$(SIGNOFF) --only lock,design,bench,mutants
-	$(MAKE) prove-mutants
+	$(MAKE) prove-mutants prove-tap-release
 	$(MAKE) place
 	$(MAKE) signoff-early
 	$(MAKE) check-floorplan test-check-floorplan
@@ -25,6 +25,12 @@ ci:
 # RTL at every port; a mutant that does differ must fail the same proof
 prove-mutants:
 	tests/proofs/mbist_mutants.py
+
+# The trst_n multicycle path at the falling-edge TAP registers: their values
+# after the first falling edge of the release do not depend on it, and the
+# same checks fail on TAPs changed so that they would
+prove-tap-release:
+	tests/proofs/tap_release.py
 
 signoff-early: $(FLOW_BUILD)/3_place.odb
 	$(SIGNOFF) --early $(FLOW_BUILD)/3_place.odb

@@ -185,10 +185,12 @@ last column says whether the covering test or run is in place.
        Shift-IR.
      - The TAP's asynchronous clears come from ``trst_n`` itself. TMS is held
        at 1 while ``trst_n`` rises, so the release edge keeps the state.
-       ``trst_n`` is timed as recovery and removal against ``tck``. RTL
-       change after freeze.
+       ``trst_n`` is timed as recovery and removal against ``tck``; at the
+       falling-edge registers its recovery counts to the second falling
+       edge, which ``make prove-tap-release`` proves safe. RTL change after
+       freeze.
      - ``test=tap_reset`` (the state after each of the five edges, with
        ``tck`` running and stopped while ``trst_n`` rises); sign-off ``slack``
-       for recovery and removal.
+       for recovery and removal; ``make prove-tap-release``.
      - bench in place; removal +34.0 ps at FF at run 06's global route, no
        sign-off run of the changed RTL yet

@@ -380,7 +380,12 @@ held at 1 while ``trst_n`` rises. The release is then safe whatever the phase
 of ``tck``, because the state does not change on that edge, and the release
 is also timed as recovery and removal against ``tck`` within half a period
 of its rising edge. The update stages and TDO use the falling edge of
-``tck``, as IEEE 1149.1 requires. These flops have no scan twin in the kit and
+``tck``, as IEEE 1149.1 requires. The release reaches them at the falling
+edge that ends its budget, so their recovery is timed against the next
+falling edge: in Test-Logic-Reset the update stages load their reset values
+on a falling edge, and TDO drives only the ``tdo`` port and is reloaded on
+each falling edge, so the first falling edge gives the same values whether
+the clear or the clock wins (``make prove-tap-release``). These flops have no scan twin in the kit and
 stay out of the chains. In scan, ``trst_n`` is a primary input that the
 tester holds high.
 

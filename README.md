@@ -77,7 +77,9 @@ model and a self-checking bench of twelve runs with coverage and mutants,
 `test=tap_reset` among them; the four-state checks on the RTL and on the
 netlist, which now also hold every row of every macro to zero after the
 table clear; constraints of all four modes, with `trst_n` timed as recovery
-and removal against `tck`; the flow from synthesis to GDS with a designed
+and removal against `tck` (at the falling-edge TAP registers against the
+second falling edge, a multicycle path that `make prove-tap-release`
+proves safe and that fails on three changed TAPs); the flow from synthesis to GDS with a designed
 clock tree, scan stitched by placement and ordered by clock-tree leaf after
 the tree, a detailed route, a hold ECO that finds the pins the router would
 stop on before it routes, fill and GDS; a power grid that meets the drop
@@ -97,14 +99,6 @@ Open:
   lengthened the scan wires. The nearest-flop walk takes global-route
   wirelength back from 548.9 to 507.9 mm on the same placement (run 05:
   495.1 mm), which has not yet been through a detailed route.
-- The recovery of `trst_n` at the TAP flops on the falling edge of `tck`
-  (instruction update, MBIST_CTRL update, TDO). Within the locked budget of
-  half a `tck` period it is checked against the falling edge inside the
-  budget and cannot be met as timed. Those flops take their reset values
-  again in Test-Logic-Reset, or drive TDO, which is not read there, so the
-  release is safe, but the exception and its proof are not written yet.
-  Run 06 timed `trst_n` within a quarter period, which the sign-off tool
-  rejects against the locked budget.
 - Release 1.0: the release run, `signoff run --release` on it, and `make
   views` with `make views-check` on its layout.
 
