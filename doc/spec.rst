@@ -569,7 +569,7 @@ east outputs come straight from registers within about 20 um of theirs,
 because the link partners take 560 ps (west) and 450 ps (east) of the period.
 
 The macros need 50 ps of hold on their inputs against a fast-corner
-clock-to-output of about 30 ps. We meet it by clocking them about 60 ps
+clock-to-output of about 30 ps. It is met by clocking them about 60 ps
 before the registers that launch into them, rather than with delay buffers.
 F1 gives up those 60 ps and F2 gains them.
 

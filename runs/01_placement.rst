@@ -19,9 +19,9 @@ left 41,209 cells without the 4,600 taps.
    channel 8.0 um, macro zone 21.080 to 137.132 um, south row ends at 97.676 um
 
 The count is short of the planned 50,000 placed cells, and the sizing
-parameter can add only about 800 (DR-11). We set ``UBTB_ENTRIES`` to 26, the
-top of its range, and corrected the planned size in the specification rather
-than add logic.
+parameter can add only about 800 (DR-11). ``UBTB_ENTRIES`` went to 26, the
+top of its range, and the planned size in the specification was corrected
+rather than logic added.
 
 Timing
 ------

@@ -187,7 +187,7 @@ DRC. Two rules of the kit's deck fail::
         sides : 11nm' at (6.78, 93.10), (1.38, 93.10), (6.97, 85.06) and 18 more
 
 The M6 markers repeat at the 5.4 um pitch of the M5 straps along the 1.6 um
-M8 straps, so we take them to be the M6 pads of the via stacks from M5 to M8,
+M8 straps, so they are taken to be the M6 pads of the via stacks from M5 to M8,
 which are as tall as the M8 strap. The V7 markers lie at the west end of M8
 straps. The grid needs M6 and M7 straps no wider than 0.64 um between M5 and
 M8, which would also carry current (below). Signal routing has no marker.

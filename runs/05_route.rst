@@ -19,7 +19,7 @@ tool's instance power showed that the 14 macros draw 56.9 of the 77.1 mW
 (4.06 mW each: 2.56 mW by Liberty and the specification's 1.5 mW), all of it
 through their M4 pins into the one or two M5 straps that crossed each macro.
 
-We sized the new grid with a drop estimate before placing again
+The new grid was sized with a drop estimate before placing again
 (``scripts/grid_estimate.tcl``): OpenROAD's analysis of the grid of
 ``flow/pdn.tcl`` rebuilt on a placed design, with an earlier run's instance
 power, the specification's 1.5 mW on top of each macro and the bump feed

@@ -38,7 +38,7 @@ release is safe; the exception and its proof are still to be written.
 Hold cells
 ----------
 
-We read hold at FF on run 05's tree before any repair (the tree stage's
+Hold at FF was read on run 05's tree before any repair (the tree stage's
 saved database, func mode, placement parasitics). Of 3,841 endpoints under
 the 5 ps margin, 2,608 were scan inputs, 799 were fed from ports and 434
 were other registers. Every one of the 2,593 flop-to-flop scan hops among
