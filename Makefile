@@ -5,20 +5,29 @@ SIGNOFF = signoff run signoff/bpu.toml
 
 include flow/flow.mk
 
-.PHONY: test-clock-report bump-sources test-bump-sources ci signoff-early check-floorplan test-check-floorplan clean-flow signoff views \
+.PHONY: test-clock-report bump-sources test-bump-sources ci ci-bench ci-rtl ci-flow signoff-early check-floorplan test-check-floorplan clean-flow signoff views \
   xcheck test-xcheck xcheck-netlist test-xcheck-netlist scan-shift test-scan-shift bist-netlist prove-mutants prove-tap-release \
   views-check test-views-check test-views-lef pin-table check-pin-table test-pin-table picture test-picture
 
-# Continuous integration: the sources, bench and mutants, the flow through
-# global placement, the constraints on the placed design, and the floorplan
-# and scan targets
+# Continuous integration: the sources, bench and mutants, the proofs, the
+# flow through global placement, the constraints on the placed design, and
+# the floorplan and scan targets. Three parts side by side: the bench and
+# mutants on 5 jobs, the proofs and RTL checks on one, the flow on its 8
+# threads.
 ci:
-	$(SIGNOFF) --only lock,design,bench,mutants
-	$(MAKE) prove-mutants prove-tap-release
+	$(MAKE) -j 3 --output-sync=target ci-bench ci-rtl ci-flow
+
+ci-bench:
+	$(SIGNOFF) -j 5 --only lock,design,bench,mutants --out build/signoff/ci-bench
+
+ci-rtl:
+	$(MAKE) prove-mutants prove-tap-release xcheck test-xcheck
+
+ci-flow:
 	$(MAKE) place
 	$(MAKE) signoff-early
 	$(MAKE) check-floorplan test-check-floorplan
-	$(MAKE) xcheck test-xcheck xcheck-netlist test-xcheck-netlist scan-shift
+	$(MAKE) xcheck-netlist test-xcheck-netlist scan-shift
 	$(MAKE) bump-sources test-bump-sources test-clock-report
 
 # The BIST mutant that the sign-off run leaves alive is proved equal to the
@@ -33,7 +42,7 @@ prove-tap-release:
 	tests/proofs/tap_release.py
 
 signoff-early: $(FLOW_BUILD)/3_place.odb
-	$(SIGNOFF) --early $(FLOW_BUILD)/3_place.odb
+	$(SIGNOFF) -j 12 --early $(FLOW_BUILD)/3_place.odb
 
 check-floorplan: $(FLOW_BUILD)/3_place.odb
 	CHECK_DB=$< $(OPENROAD) scripts/check_floorplan.tcl

@@ -161,12 +161,16 @@ platform (`$FLOW_HOME/platforms/asap7`), and installs `jq` and `make` itself.
     scripts/scan_shift.sh    # shift through every chain of the newest netlist
     scripts/bist_netlist.sh  # memory BIST through the TAP on the newest netlist
     make prove-mutants       # SymbiYosys: the surviving BIST mutant changes no port
+    make prove-tap-release   # Yosys: the trst_n multicycle path at the falling-edge TAP registers
 
-`make ci` runs `signoff run signoff/bpu.toml --only lock,design,bench,mutants`,
-the proof of the surviving mutant with its failing case, the flow through global placement, `signoff run --early` on the placed
-database, the floorplan check with its failing case, the four-state checks
-on the RTL and the placed netlist with their failing cases, the scan shift
-on the placed netlist, and the power feed-point check with its failing case.
+`make ci` runs three parts side by side: `signoff run signoff/bpu.toml
+--only lock,design,bench,mutants`; the proofs of the surviving mutant and of
+the `trst_n` multicycle path with their failing cases and the four-state
+check on the RTL with its failing case; and the flow through global
+placement, `signoff run --early` on the placed database, the floorplan check
+with its failing case, the four-state check on the placed netlist with its
+failing case, the scan shift on the placed netlist, and the power feed-point
+check with its failing case.
 
 `make signoff` runs every stage to GDS, then `signoff run` with every group
 (recording its figures in `runs/signoff.csv`), then the project's own checks
