@@ -12,7 +12,29 @@ read_liberty $::env(MODEL_RAW)
 read_verilog $::env(MODEL_WRAPPER)
 link_design bpu_wrapper
 set ::clock_tree_built 1
-read_constraints func
+
+# The constraints name registers inside bpu in one place, the trst_n
+# multicycle path at the falling-edge TAP registers. The wrapper has none,
+# and this script reads only arrivals, which no exception changes, so the
+# warnings of that command are let through; any other stops the run.
+set ::env(SIGNOFF_MODE) func
+set messages [sta::redirect_string_begin]
+set failed [catch {read_sdc constraints/bpu_func.sdc} error]
+set messages [sta::redirect_string_end]
+if {$failed} {
+  error "constraints of func: $error"
+}
+set inner 0
+foreach line [split $messages "\n"] {
+  if {[regexp {instance 'u_tap\.(ir_q\*|start_q|tdo_q)_reg' not found|no valid objects specified for -to} $line]} {
+    incr inner
+  } elseif {[regexp {not found|no valid|ignored|unknown} $line]} {
+    error "constraints of func name something that is not there: $line"
+  }
+}
+if {$inner != 5} {
+  error "constraints of func: $inner warnings on the TAP registers inside bpu, where the trst_n multicycle path gives 5"
+}
 unset_case_analysis [get_ports $::env(MODEL_FREE)]
 
 proc pin_arrival {pin rf side} {

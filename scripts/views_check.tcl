@@ -195,8 +195,9 @@ if {$step eq "flat"} {
   # The same constraints for the wrapper. The model has no register pins,
   # so each port delay that names a reference pin takes the clock's arrival
   # at that pin instead, as the flat run took it: later launch at an input,
-  # later capture at an output. A command on other pins inside the block
-  # (a case analysis of mbist, a false path of shift) has nothing to act on
+  # later capture at an output. A command on other pins or cells inside the
+  # block (a case analysis of mbist, a false path of shift, the trst_n
+  # multicycle path at the TAP registers) has nothing to act on
   # in the wrapper and is left out there, so the model must hold the paths
   # that the command removes.
   set translated [open $folder/translated.sdc w]
@@ -209,7 +210,7 @@ if {$step eq "flat"} {
     }
     if {![string match "*-reference_pin*" $command]} {
       puts $translated $command
-      if {[string match {*\[get_pins *} $command]} {
+      if {[string match {*\[get_pins *} $command] || [string match {*\[get_cells *} $command]} {
         puts "left out of the wrapper: [string range $command 0 100]"
         incr dropped
       } else {
