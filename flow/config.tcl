@@ -168,6 +168,15 @@ set eco(hold_cell) HB2xp67_ASAP7_75t_L
 set eco(hold_cell_delay) 12
 set eco(hold_setup_room) 100
 set eco(threads) 8
+# Drivers of nets whose slew at a pin lies within this margin of the kit's
+# limit (its Liberty max_transition, 320 ps) at SS as routed take the SLVT variant of their cell: the same footprint and
+# pins, so no wire changes. Run 07's route left one placement buffer's 143 um
+# net at 320.2 ps against the kit's 320 ps, which repair at global route had
+# estimated just under the limit.
+set eco(slew_limit) 320
+set eco(slew_margin) 5
+set eco(slew_vt_from) _L
+set eco(slew_vt_to) _SL
 
 # Fill: both Vt's fillers, since the placer fills beside each cell with its
 # own implant

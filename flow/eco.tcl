@@ -70,5 +70,42 @@ if {$corner eq "FF"} {
   if {!$eco(repair) || $listed == 0} {
     file delete $build/reports/eco_endpoints.txt
   }
+
+  # Slew at SS as routed: the drivers of pins within the margin of their
+  # limit. The limit is tightened by the margin for the report, whose every
+  # line is read.
+  set_max_transition [expr {$eco(slew_limit) - $eco(slew_margin)}] [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 3
+  set slew_report [sta::redirect_string_end]
+  set drivers [dict create]
+  set pins 0
+  foreach line [split $slew_report "\n"] {
+    if {[string trim $line] eq "" || [regexp {^(max slew|Pin\s+Limit\s+Slew\s+Slack|-+)$} [string trim $line]]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> pin_name]} {
+      error "eco: unparsed line in the slew report: $line"
+    }
+    incr pins
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      set pin [get_ports $pin_name]
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set inst [get_cells -of_objects $driver]
+      dict set drivers [get_full_name $inst] [get_property $inst ref_name]
+    }
+  }
+  set list [open $build/reports/eco_slew.txt w]
+  puts $list "# driver, cell: the drivers of pins within $eco(slew_margin) ps of their slew limit at SS"
+  dict for {name cell} $drivers {
+    puts $list "$name $cell"
+  }
+  close $list
+  puts "eco: $pins pins within $eco(slew_margin) ps of their slew limit at SS, [dict size $drivers] drivers listed"
+  if {!$eco(repair) || [dict size $drivers] == 0} {
+    file delete $build/reports/eco_slew.txt
+  }
 }
 puts "eco analysis at $corner: [elapsed $start]"

@@ -3,7 +3,8 @@
 source flow/lib.tcl
 source flow/eco_access.tcl
 set start [clock milliseconds]
-if {![file exists $build/reports/eco_endpoints.txt]} {
+set slew_listed [file exists $build/reports/eco_slew.txt]
+if {![file exists $build/reports/eco_endpoints.txt] && !$slew_listed} {
   # Nothing to repair: the routed database passes on as it is
   file copy -force $build/5_route.odb $build/5_3_eco.odb
   file mtime $build/5_3_eco.odb [clock seconds]
@@ -17,6 +18,38 @@ load_stage 5_route
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal [join $route(signal_layers) -] -clock [join $route(clock_layers) -]
+
+# Slew: each listed driver takes the SLVT variant of its cell, which has the
+# footprint and pins of the LVT one, so its wires stay as they are
+set swapped 0
+set kept_cells {}
+if {$slew_listed} {
+  set list [open $build/reports/eco_slew.txt]
+  while {[gets $list line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} continue
+    lassign $line name cell
+    set variant [regsub -- "$eco(slew_vt_from)\$" $cell $eco(slew_vt_to)]
+    if {$variant eq $cell || [get_lib_cells -quiet */$variant] eq ""} {
+      lappend kept_cells "$name ($cell)"
+      continue
+    }
+    replace_cell $name $variant
+    incr swapped
+  }
+  close $list
+  puts "eco: $swapped slew drivers take their $eco(slew_vt_to) variant, [llength $kept_cells] without one: [join $kept_cells {, }]"
+}
+if {![file exists $build/reports/eco_endpoints.txt]} {
+  # No hold edit: the swapped cells keep their wires, so nothing is routed
+  global_connect
+  check_supplies
+  save_stage 5_3_eco
+  set report [open $build/reports/eco_result.txt w]
+  puts $report "eco: no hold endpoint listed; $swapped slew drivers swapped to $eco(slew_vt_to), [llength $kept_cells] without a variant, no wire changed"
+  close $report
+  puts "eco edit: $swapped slew drivers swapped, no hold endpoint, nothing routed, [elapsed $start]"
+  exit
+}
 
 set list [open $build/reports/eco_endpoints.txt]
 set endpoints {}
@@ -181,6 +214,7 @@ check_supplies
 save_stage 5_3_eco
 set report [open $build/reports/eco_result.txt w]
 puts $report "eco: [dict size $kept] nets away from the edit, [expr {[dict size $kept] - $changed}] with their wires as they were, $changed changed by the route"
+puts $report "eco: $swapped slew drivers swapped to $eco(slew_vt_to), [llength $kept_cells] without a variant"
 puts $report "eco: $count delay cells at [llength $endpoints] endpoints, routed in attempt [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 1}], with the nets of [llength $access_pins] pins off their access points and $cleared pins that earlier attempts named cleared too"
 close $report
 puts "eco edit: [elapsed $start]"
