@@ -664,7 +664,10 @@ flops and 5,226 buffers from ABC), and placement 41,209 without taps. The
 sizing parameter can add only two entries, so ``UBTB_ENTRIES`` is 26, the top
 of its accepted range, and the planned size is corrected to about 45,000
 placed cells with the clock tree and hold buffers. Nothing is added to reach
-the old figure.
+the old figure. Run 05 placed 47,443 cells, taps and fill aside, 4,472 of
+them delay cells for hold; with the scan chains ordered by clock-tree leaf,
+run 07 placed 44,430, 1,521 of them delay cells, so the planned 45,000
+stands.
 
 RTL freeze
 ----------
