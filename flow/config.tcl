@@ -148,10 +148,6 @@ set global_routing(layer_adjustment) {M2 0.55 M3 0.45 M4 0.25 M5 0.15 M6 0.15 M7
 set global_routing(congestion_iterations) 30
 set global_routing(setup_margin) 15
 set global_routing(hold_margin) 12
-# Slew margin of the repair at global route, in percent of the limit. Run 07
-# repaired to the 320 ps limit itself on global-route parasitics, and one
-# 143 um net came out of detailed routing at 320.2 ps.
-set global_routing(slew_margin) 5
 
 # Detailed route: most of the flow's time (2 h 27 min on 8 threads, 20.8 GB
 # in run 04), so it takes 12 threads of the 15 cores

@@ -79,3 +79,24 @@ of setup uncertainty; placement timing uses ideal clocks and estimated wires.
      - 0 router markers after route
      - not reached
      - `06_route.rst`
+   * - 07
+     - fc33485
+     - one make signoff from an empty build folder: GDS and the sign-off run,
+       SIGNOFF FAIL (electrical: one net 0.2 ps over the slew limit)
+     - +18.9 (sign-off)
+     - 0
+     - +7.0 at FF (sign-off)
+     - 0
+     - 0 router markers; deck: none beyond the stock rules
+     - 7,538
+     - `07_signoff.rst`
+   * - 07e
+     - 7fcce55 on run 07's routed database
+     - ECO (one SLVT driver), fill, GDS and the sign-off run: RESULT07E
+     - +18.9 (sign-off)
+     - 0
+     - +7.0 at FF (sign-off)
+     - 0
+     - 0 router markers; deck: none beyond the stock rules
+     - 7,538
+     - `07_signoff.rst`
