@@ -178,7 +178,7 @@ Everything else passed, with these figures from the tool's report:
      - (a synchronized reset then)
    * - wire
      - 412.5 mm, 551,120 vias
-     - (run 05 record)
+     - 397.4 mm
    * - power at the workload, TT
      - 77.06 mW, 56.88 of it in the macros
      - 77.2 mW
@@ -232,15 +232,47 @@ The build folder of run 07 was copied and ``make signoff`` run in a clone at
 commit 7fcce55. The stages up to route kept their databases (their inputs
 did not change), and the ECO, fill, GDS and sign-off run ran again.
 
-RESULT
+From the repeat's log (ECO edit 1.6 min, fill and GDS 3.0 min, then the
+sign-off run beside the project's checks, 48 min)::
+
+    eco: func hold 7.0 ps at FF
+    eco: func setup 18.9 ps at SS
+    eco: 0 hold endpoints under 5 ps at FF listed, 0 without setup room
+    eco: 3 pins within 5 ps of their slew limit at SS, 1 drivers listed
+    eco: 1 slew drivers take their _SL variant, 0 without one:
+    eco edit: 1 slew drivers swapped, no hold endpoint, nothing routed, 1.6 min
+    PASS  electrical   25 of 25 items passed, 519 s
+    PASS  slack        96 of 96 items passed, 528 s
+    PASS  drc          3 of 3 items passed, 1095 s
+    PASS  sdc          44 of 44 items passed, 2019 s
+    SIGNOFF PASS bpu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    sign-off and the project's checks passed
+
+Every other figure of the sign-off run is run 07's: the swap changed no
+wire and no delay the tool reports to the 0.1 ps shown (setup +18.9 ps, hold
++7.0 ps, 77.06 mW, IR drop 1.33% and 1.69%). The project's checks passed
+again on the new netlist and layout: the four-state runs, the clock report,
+the floorplan check (523 of 44,430 cells SLVT), the feed points, the scan
+shift and the memory BIST with macros 7 and 12 named. ``runs/signoff.csv``
+holds the repeat's 17 figures.
+
+``make views`` and ``make views-check`` then ran on the repeat's layout and
+passed in all four modes (``VIEWS PASS``, 555 s for the check). The models
+are nowhere optimistic. At ``trst_n`` they are pessimistic by one ``tck``
+period: the model writer has no multicycle path, so the models hold the
+recovery at the falling-edge TAP registers against the first falling edge,
+-207.1 ps at SS and -145.3 ps at FF, where flat timing reads +9.79 ns. A
+chip that times ``bpu`` by its models would see that miss; the arc is open
+(*Integration of bpu*, Weaknesses).
 
 Not run
 -------
 
 - The ECO's detailed route: nothing was listed for hold.
-- The release run (``signoff run --release``) on this layout, and the views:
-  a trial of both started beside run 07's sign-off run was stopped when the
-  slew miss showed that the layout would change.
 - Run 07 is one ``make signoff`` from an empty build folder at one commit,
-  but its verdict is FAIL; the repeat that fixes the miss ran only the ECO
-  and later stages at a second commit.
+  but its verdict is FAIL; the repeat that passes ran only the ECO and later
+  stages, at a second commit, on run 07's routed database. A clean run at a
+  commit whose flow files are 7fcce55's has not been made; the stages repeat
+  exactly at their pinned thread counts, so it is expected to give run
+  07e's layout, but that is not shown.
+- The release run on a clean build, and the tag of release 1.0.

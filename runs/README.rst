@@ -92,7 +92,7 @@ of setup uncertainty; placement timing uses ideal clocks and estimated wires.
      - `07_signoff.rst`
    * - 07e
      - 7fcce55 on run 07's routed database
-     - ECO (one SLVT driver), fill, GDS and the sign-off run: RESULT07E
+     - ECO (one SLVT driver), fill, GDS and the sign-off run: SIGNOFF PASS
      - +18.9 (sign-off)
      - 0
      - +7.0 at FF (sign-off)

@@ -7,12 +7,12 @@ table in 14 SRAM macros, and it accepts one resolved block from the back end.
 It is one flat hard block, `bpu`, in ASAP7 at 900 MHz (SS, 0.63 V, 100 C),
 with full scan and memory BIST behind an IEEE 1149.1 TAP.
 
-![bpu, run 05: macros, standard cells by unit and signal pins](runs/05_units.png)
+![bpu, run 07: macros, standard cells by unit and signal pins](runs/07_units.png)
 
-The picture is drawn by `flow/image_units.py` from run 05's final database.
+The picture is drawn by `flow/image_units.py` from run 07's final database.
 Cells that synthesis left without a unit name take the unit of the nearest
 named cells through their nets. The routed layout with M2 to M9 is
-[runs/05_route.png](runs/05_route.png).
+[runs/07_route.png](runs/07_route.png).
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the review findings in
@@ -22,88 +22,103 @@ in [runs/](runs/README.rst).
 
 ## Status
 
-**Signed off at run 05, on the RTL before the TAP reset change.** Run 05
-went through every group of `signoff run` in all four modes at SS, TT and
-FF (`SIGNOFF PASS`, 28 checks, `signoff/pending` empty) and through the
-project's own checks on its netlist and layout. Its layout was made at three
-commits (floorplan and placement at 43bf9a7, clock tree and route at
-cce1823, ECO, fill and GDS at 26a5fa5), and its sign-off run at 345b314
-([runs/05_route.rst](runs/05_route.rst), figures in
-[runs/signoff.csv](runs/signoff.csv)).
+**Signed off: run 07e, on the current RTL (`SIGNOFF PASS`, 28 checks,
+`signoff/pending` empty), with every project check passing on its final
+netlist and layout.** Run 07 was one `make signoff` from an empty build
+folder at commit fc33485 and took 4 h 54 min; its sign-off run failed one
+group, `electrical`, on one net 0.2 ps over the 320 ps slew limit at SS.
+The ECO now gives such drivers the SLVT variant of their cell, and run 07e
+ran the ECO, fill, GDS and sign-off stages again on run 07's routed
+database at commit 7fcce55 ([runs/07_signoff.rst](runs/07_signoff.rst),
+figures in [runs/signoff.csv](runs/signoff.csv)). Its layout therefore
+comes from two commits; the single clean run that a release needs
+is still to be made. The figures in this README are from runs 07 and 07e
+unless a row names another source.
 
-**The current RTL has no signed-off layout yet.** Review case R2-5 changed
-the RTL after freeze (commit 293345a): `trst_n` now clears the TAP directly.
-Run 06 was one `make signoff` from an empty build folder at commit 6219194
-([runs/06_route.rst](runs/06_route.rst)). It reached the ECO's route after
-4 h 45 min, with 1,586 delay cells against run 05's 4,472, and was stopped
-there at the end of the session, so it has no GDS and no verdict. Its
-detailed route took 3 h 39 min, and its floorplan had sized the outline from
-the smaller netlist, off the frozen die (23,619 um2 against the locked
-23,684 to 23,686). Both are fixed at the head of main (commits 255b164 and
-8460fa9) and wait for the next `make signoff`.
+Run 05 was the last sign-off of the RTL before the TAP reset change (review
+case R2-5, commit 293345a), with its layout from three commits
+([runs/05_route.rst](runs/05_route.rst)).
 
-The rows below give run 05 unless they name another source.
+The rows below give run 07e, whose layout is run 07's with one buffer
+swapped to SLVT (timing and cell figures are run 07's, which the swap left as
+they were), unless they name another source.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1111 ps | met in every mode at every corner; func +36.1 ps at SS | sign-off `slack` |
-| hold, 8 ps uncertainty | met at every corner | +4.1 ps at FF, +9.5 at TT, +17.3 at SS in every mode, after the ECO's 138 delay cells | sign-off `slack` |
-| throughput in the sustained workload | at least 990 blocks per 1000 cycles | 1000 | bench `test=workload`, commit 2a9b0f1 |
+| core clock, SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1111 ps | met in every mode at every corner; func +18.9 ps at SS, to a return-stack clock-gate enable | sign-off `slack` |
+| hold, 8 ps uncertainty | met at every corner | +7.0 ps at FF, +17.6 at TT, +19.4 at SS in every mode, with no ECO cell | sign-off `slack` |
+| throughput in the sustained workload | at least 990 blocks per 1000 cycles | 1000 | bench `test=workload` in the sign-off run |
 | back-end redirect to fetch address | at most 4 cycles | 3, 4 after one collision | bench assertion, `test=redirects` |
 | table redirect to fetch address | at most 6 cycles after its block | 5, 6 after one collision | bench assertion, `test=redirects` |
 | next-fetch loop | one cycle | one cycle | bench |
-| outline | 1.6 : 1 at 53% starting utilization | core 191.92 x 119.88 um, 1.601; die 194.08 x 122.04 um | `scripts/check_floorplan.tcl` |
-| SLVT share | at most 28% of cells | 444 of 47,443 (0.9%) | `scripts/check_floorplan.tcl` |
-| macro clocks ahead of their launching registers | about 60 ps | 58 to 75 ps at SS and 37 to 51 ps at FF as routed | `scripts/clock_report.tcl` |
+| outline | 1.6 : 1 at 53% starting utilization | core 191.92 x 119.88 um, 1.601; die 194.08 x 122.04 um (23,685 um2); 52.85% at the floorplan | `scripts/check_floorplan.tcl`, sign-off `goals` |
+| SLVT share | at most 28% of cells | 522 of 44,430 (1.2%) at run 07, one more after the ECO | `scripts/check_floorplan.tcl` |
+| macro clocks ahead of their launching registers | about 60 ps | 43.5 to 78.2 ps at SS and 28.9 to 57.1 ps at FF as routed | `scripts/clock_report.tcl` |
 | scan chains | 16, none over 2% longer than the shortest | 16 of 664 to 665 flops (0.15%), two lockup latches | `scripts/scan_shift.sh` |
-| cells | about 50,000 planned, corrected to 45,000 | 47,443 placed without taps and fill; the sign-off tool counts 36,650 logic cells | `scripts/check_floorplan.tcl`, sign-off `size` |
-| routing | M1 to M7 signal with no overflow, M8 and M9 power | M2 to M7, no overflow at global route; no router marker after route and ECO | run 05 record, sign-off `routing` |
+| cells | about 50,000 planned, corrected to 45,000 | 44,430 placed without taps and fill, 1,521 of them delay cells; the sign-off tool counts 36,481 logic cells | `scripts/check_floorplan.tcl`, sign-off `size` |
+| routing | M1 to M7 signal with no overflow, M8 and M9 power | M2 to M7, no overflow at global route; no router marker after route; 412.5 mm of wire | run 07 record, sign-off `routing` |
+| slew and capacitance | the kit's limits | slew 320.2 ps on 3 pins of one net at SS in run 07, 303.7 ps after the ECO's SLVT buffer | sign-off `electrical` |
 | DRC | clean | no marker beyond the rules that stock blocks break | sign-off `drc` |
 | LVS | clean | pass (the kit has no LVS deck: the tool traces metal and vias to the cells' pins) | sign-off `lvs` |
-| static IR drop | 2.4% per rail at the workload | 1.31% VDD (9.2 mV), 1.70% VSS (11.9 mV) at 77.2 mW | sign-off `ir` |
+| static IR drop | 2.4% per rail at the workload | 1.33% VDD (9.3 mV), 1.69% VSS (11.9 mV) at 77.1 mW | sign-off `ir` |
 | equivalence, RTL to layout | proved | pass | sign-off `equiv`, `rtl` |
 | constraints | every path constrained, exceptions and clocks sound | pass (`sdc`, `constrained`, `exceptions`, `clocks`) | sign-off |
-| power at the workload | | 77.2 mW at TT, 56.9 of it in the macros (Liberty and the specification's 1.5 mW each) | sign-off `power` |
+| power at the workload | | 77.1 mW at TT, 56.9 of it in the macros (Liberty and the specification's 1.5 mW each) | sign-off `power` |
 | line and branch coverage | 90% | pass | sign-off `coverage` |
 | mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 in control | sign-off `mutants` (`--only mutants`), commit 5a4ae9d |
 | scan shift on the final netlist | every chain intact | 16 chains, every pattern intact, pass | `scripts/scan_shift.sh` |
-| memory BIST on the final netlist | passes, and names a faulty macro | passes; a stuck bit in macro 12 sets its flag alone | `scripts/bist_netlist.sh` |
+| memory BIST on the final netlist | passes, and names a faulty macro | passes; a stuck bit in macro 7 or 12 sets that macro's flag alone | `scripts/bist_netlist.sh` |
 | four-state check on the final netlist | no control output unknown after reset | pass from unknown, random and all-ones macro contents | `scripts/xcheck.sh netlist` |
-| clock insertion and skew (registers) | port registers within the tool's port-skew rule | `clk` 303.3 ps mean, 57.5 ps skew at SS (45.2 at FF); `ring_clk` 11.5 ps, `tck` 19.4 ps; the tool's clock checks pass | `scripts/clock_report.tcl` |
+| clock insertion and skew (registers) | port registers within the tool's port-skew rule | `clk` 285.4 ps mean, 38.8 ps skew at SS (26.5 at FF); `ring_clk` 11.5 ps, `tck` 22.1 ps; port registers of `clk` within 13.5 ps of their mean | `scripts/clock_report.tcl`, sign-off `clocks` |
 
 Closed: the specification, interface and review table (with R2-5); the RTL
 of every unit at full size, frozen and changed once for R2-5; the reference
 model and a self-checking bench of twelve runs with coverage and mutants,
 `test=tap_reset` among them; the four-state checks on the RTL and on the
-netlist, which now also hold every row of every macro to zero after the
-table clear; constraints of all four modes, with `trst_n` timed as recovery
-and removal against `tck` (at the falling-edge TAP registers against the
-second falling edge, a multicycle path that `make prove-tap-release`
-proves safe and that fails on three changed TAPs); the flow from synthesis to GDS with a designed
-clock tree, scan stitched by placement and ordered by clock-tree leaf after
-the tree, a detailed route, a hold ECO that finds the pins the router would
-stop on before it routes, fill and GDS; a power grid that meets the drop
-limit and the deck; run 05's sign-off in all four modes; the hand-off views
-(`make views`: GDS, LEF abstract, netlist, STIL scan description, an SDC
-per mode, SPEF and a maximum and an early Liberty model per corner), whose
-models `make views-check` holds to flat timing in all four modes, passing on
-run 05's layout; the integration notes; CI.
+netlist, which also hold every row of every macro to zero after the table
+clear; constraints of all four modes, with `trst_n` timed as recovery and
+removal against `tck` (at the falling-edge TAP registers against the second
+falling edge, a multicycle path that `make prove-tap-release` proves safe
+and that fails on three changed TAPs); the flow from synthesis to GDS with a
+designed clock tree, scan stitched by placement and ordered by clock-tree
+leaf after the tree, a detailed route, an ECO for hold and slew on the
+routed database, fill and GDS; a power grid that meets the drop limit and
+the deck; one `make signoff` from an empty build folder in 4 h 54 min (run
+07); its `SIGNOFF PASS` after the ECO repeat (run 07e); the hand-off views (`make views`: GDS, LEF abstract,
+netlist, STIL scan description, an SDC per mode, SPEF and a maximum and an
+early Liberty model per corner), whose models `make views-check` holds to
+flat timing in all four modes, passing on run 07e's layout; the integration notes; CI.
 
 Open:
 
-- A signed-off layout of the current RTL. Run 06 stopped in its ECO route
-  (above); the next `make signoff` starts from an empty build folder with
-  the fixed outline.
-- A `make signoff` within five hours. Run 06 needed 4 h 45 min to reach the
-  ECO's route, 3 h 39 min of it in detailed route, because the leaf order
-  lengthened the scan wires. The nearest-flop walk takes global-route
-  wirelength back from 548.9 to 507.9 mm on the same placement (run 05:
-  495.1 mm), which has not yet been through a detailed route.
-- Release 1.0: the release run, `signoff run --release` on it, and `make
-  views` with `make views-check` on its layout.
+- One `make signoff` from an empty build folder at one commit that gives
+  `SIGNOFF PASS`. Run 07 was one at fc33485, in 4 h 54 min, and missed one
+  item (a slew 0.2 ps over the limit); the ECO that repairs it ran on run 07's routed
+  database at 7fcce55 (run 07e). The flow files at the head of main are
+  those of 7fcce55, and the stages repeat exactly at their pinned thread
+  counts, so the next clean run should reproduce run 07e; that has not been
+  run.
+- Release 1.0: that clean run at the release commit, `signoff run
+  --release` on it, and `make views` with `make views-check` on its layout.
+- The Liberty models' recovery arc at `trst_n`: the model writer has no
+  multicycle path, so the models time the falling-edge TAP registers against
+  the first falling edge (-207.1 ps at SS, -145.3 ps at FF) where flat timing
+  reads +9.79 ns. `make views-check` passes, since the models are
+  pessimistic there, but a chip that times `bpu` by its models would see a
+  miss at `trst_n` (doc/integration.rst, Weaknesses).
+- An ECO route that finishes in one attempt: runs 07 and 07e needed none
+  (hold +7.0 ps at FF after route, no endpoint under the 5 ps margin), so the
+  scripted retry on DRT-1231 and the pins found off their access points have
+  been through only run 06's partial ECO route.
 
 Listed weaknesses:
 
+- The global-route repair works to the 320 ps slew limit itself on
+  global-route parasitics, so a long net can come out of detailed routing
+  just over it (run 07: one net at 320.2 ps). The ECO gives the drivers of
+  pins within 5 ps of the limit the SLVT variant of their cell, which has
+  the same footprint and pins, so nothing is routed again; a margin at global
+  route would change the layout that run 07 fixed, and has not been run.
 - The ECO's route goes over the whole die in every pass, about 45 minutes a
   pass on run 06's database, however few cells it adds. OpenROAD's detailed
   router has no region or incremental mode, so the ECO avoids the cost by
@@ -112,10 +127,9 @@ Listed weaknesses:
   (runs/06_route.rst): a wire that the route stage split on a gcell line
   over a pin leaves an end on the pin in a box without the pin's access
   point.
-- The views in build/views were written from run 05's layout, whose RTL
-  predates R2-5, under the current constraints. Flat hold at `trst_n` is
-  -12.2 ps at SS and -13.2 ps at FF there (no repair was made for a removal
-  check that did not exist then); run 06 read +34.0 ps at global route.
+- Setup at SS is +18.9 ps after route, to a clock-gate enable in the return
+  stacks, and was +3.6 ps on global-route parasitics: the least margin of any
+  run so far.
 - One control mutant survives: `last_op` stuck at 1 where it steers the
   BIST's next state (`rtl/bpu_mbist.v` line 119). The sign-off tool did not
   decide it within its time; `make prove-mutants` proves with SymbiYosys that
@@ -125,6 +139,9 @@ Listed weaknesses:
   meet a receiver that frees nothing in between (the interface states this).
 - The bench has twelve runs, the sign-off tool's most; a new case must share
   a run.
+- CI takes about 35 minutes (35.4 on a trial from a clean clone beside a
+  flow run), over the 20 aimed at: placement alone takes 20 minutes on its 8
+  threads.
 - No ATPG tool is installed on this machine, so stuck-at coverage is not
   measured.
 
@@ -176,7 +193,7 @@ check with its failing case.
 (recording its figures in `runs/signoff.csv`), then the project's own checks
 on the final netlist and layout: the four-state checks, the clock report, the
 floorplan check, the feed-point check, the scan shift and the memory BIST.
-The sign-off run and the project's checks run side by side. Run 06 took
-4 h 45 min to reach the ECO's route, 3 h 39 min of it in detailed route on
-12 threads. The feed points in `signoff/bpu.toml` are written by
+The sign-off run and the project's checks run side by side. Run 07 took
+4 h 54 min from an empty build folder: 3 h 59 min to GDS, 2 h 55 min of it
+in detailed route on 12 threads, and 55 min for the sign-off run. The feed points in `signoff/bpu.toml` are written by
 `scripts/bump_sources.tcl` from the floorplan.
