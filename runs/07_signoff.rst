@@ -265,6 +265,14 @@ recovery at the falling-edge TAP registers against the first falling edge,
 chip that times ``bpu`` by its models would see that miss; the arc is open
 (*Integration of bpu*, Weaknesses).
 
+``signoff run signoff/bpu.toml --release`` ran on the repeat's build at
+7fcce55 beside its sign-off run, on 4 jobs, and passed in 72 minutes::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS bpu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+It is not the release run: the build it judged comes from two commits.
+
 Not run
 -------
 
