@@ -102,7 +102,7 @@ Open:
   --release` on it, and `make views` with `make views-check` on its layout.
   On run 07e's build from two commits, `signoff run --release` gives
   `SIGNOFF PASS` (29 checks, `record` among them) and the views pass their
-  check, so no release tag has been made.
+  check; without the clean run, no release tag has been made.
 - The Liberty models' recovery arc at `trst_n`: the model writer has no
   multicycle path, so the models time the falling-edge TAP registers against
   the first falling edge (-207.1 ps at SS, -145.3 ps at FF) where flat timing
