@@ -5,7 +5,7 @@ SIGNOFF = signoff run signoff/bpu.toml
 
 include flow/flow.mk
 
-.PHONY: test-clock-report bump-sources test-bump-sources ci ci-bench ci-rtl ci-flow signoff-early check-floorplan test-check-floorplan clean-flow signoff views \
+.PHONY: test-clock-report bump-sources test-bump-sources ci ci-bench ci-rtl ci-flow signoff-early check-floorplan test-check-floorplan check-spares test-check-spares clean-flow signoff views \
   xcheck test-xcheck xcheck-netlist test-xcheck-netlist scan-shift test-scan-shift bist-netlist prove-mutants prove-tap-release \
   views-check test-views-check test-views-lef pin-table check-pin-table test-pin-table picture test-picture \
   check-eco-wires test-eco-wires eco-picture
@@ -28,6 +28,7 @@ ci-flow:
 	$(MAKE) place
 	$(MAKE) signoff-early
 	$(MAKE) check-floorplan test-check-floorplan
+	$(MAKE) check-spares test-check-spares
 	$(MAKE) xcheck-netlist test-xcheck-netlist scan-shift
 	$(MAKE) bump-sources test-bump-sources test-clock-report
 
@@ -57,6 +58,24 @@ test-check-floorplan: $(FLOW_BUILD)/3_place.odb
 	  $(OPENROAD) scripts/check_floorplan.tcl > $(FAULTS).log
 	test "$$(grep '^FAIL' $(FAULTS).log | cut -d: -f1 | xargs)" = "FAIL macros FAIL keep-outs FAIL pins FAIL slvt FAIL chains"
 	@echo "floorplan check fails as it should on $(FAULTS).odb"
+
+# Spare groups: contents, reach, clocks, chains and ties
+check-spares: $(FLOW_BUILD)/3_place.odb
+	CHECK_DB=$< $(OPENROAD) -threads 1 scripts/check_spares.tcl
+
+# The check must fail on a copy of the placed design with the groups of one
+# bank channel removed, one group's buffer removed and a spare flop at the
+# end of chain 0, and name those three faults. Cells out of reach of an
+# inverter come from the channel alone.
+SPARE_FAULTS = $(FLOW_BUILD)/tests/spare_faults
+test-check-spares: $(FLOW_BUILD)/3_place.odb
+	$(OPENROAD) -threads 1 tests/cases/spare_faults.tcl
+	! CHECK_DB=$(SPARE_FAULTS).odb $(OPENROAD) -threads 1 scripts/check_spares.tcl > $(SPARE_FAULTS).log
+	test "$$(grep '^FAIL' $(SPARE_FAULTS).log | cut -d: -f1 | xargs)" = "FAIL groups FAIL reach FAIL flops"
+	tail -1 $(SPARE_FAULTS).log | grep -q '^SPARES FAIL: .*reach: [0-9]* of [0-9]* cells out of reach of inv,'
+	grep -q '^     spare_[0-9]*_flop_[0-9]* ends chain 0$$' $(SPARE_FAULTS).log
+	grep -q '^     group [0-9]* has no buf$$' $(SPARE_FAULTS).log
+	@echo "spares check fails as it should on $(SPARE_FAULTS).odb"
 
 # The power feed points in signoff/bpu.toml are those that the floorplan's M9
 # straps and the bump model give; a copy with one point moved must fail
@@ -173,6 +192,8 @@ signoff: final
 	$(MAKE) bump-sources || failed="$$failed bump-sources"; \
 	$(OPENROAD) scripts/clock_report.tcl || failed="$$failed clock_report"; \
 	CHECK_DB=$(FLOW_BUILD)/5_3_eco.odb $(OPENROAD) scripts/check_floorplan.tcl || failed="$$failed check_floorplan"; \
+	CHECK_DB=$(FLOW_BUILD)/6_final.odb $(OPENROAD) -threads 1 scripts/check_spares.tcl || failed="$$failed check_spares"; \
+	$(OPENROAD) scripts/hook_timing.tcl || failed="$$failed hook_timing"; \
 	for check in $(OWN_CHECKS); do $$check || failed="$$failed $$check"; done; \
 	wait $$signoff_pid || failed="$$failed signoff"; \
 	tail -3 build/signoff.log; \

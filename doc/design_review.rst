@@ -3,8 +3,10 @@ Design review
 
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it. A second reading of the plan added five
-more cases (R2-1 to R2-5). Each finding below has the fix that the
-specification now carries and the test or run that covers it. Bench runs are
+more cases (R2-1 to R2-5). The plan for the releases after 1.0, spare cells
+and a change in metal alone, was reviewed in the same way (R3-1 to R3-5).
+Each finding below has the fix that the specification now carries and the
+test or run that covers it. Bench runs are
 named by their plusargs (``test=NAME``) in the top-level testbench, and the
 last column says whether the covering test or run is in place.
 
@@ -196,3 +198,67 @@ last column says whether the covering test or run is in place.
      - in place: the bench passes; run 08's sign-off run passes with
        removal +55.2 ps and recovery +9.79 ns at SS (func); the proof passes
        and fails on its three changed TAPs
+   * - R3-1
+     - high
+     - The ``CTRL`` bit 3 net of release 1.2 runs about 150 um from the
+       synchronizer by the ring stop to the update unit in the west strip. A
+       spare flop or gate driving it alone is weaker than the buffer that
+       gave 320.2 ps of slew on 143 um in run 07, and release 1.2 may add
+       or resize no cell, so the slew check fails.
+     - Every spare group holds a strong buffer (``BUFx4f``), and the net
+       runs through spare buffers in segments of at most about 50 um.
+     - Sign-off ``electrical`` on release 1.2's layout; release 1.2's run
+       record gives the net's segments, their lengths and slews.
+     - open until release 1.2
+   * - R3-2
+     - high
+     - No single net enables allocation. Each slot's ``wrong`` feeds six
+       allocation and six decrement terms, flat synthesis need not keep a
+       net for it, and a spare gate 15 to 20 um away adds about 40 to 60 ps
+       to a full-cycle path that a change in metal cannot repair.
+     - Release 1.1 passes each slot's allocation condition through a kept
+       ``AND2x2`` whose second input is on a tie-high cell, sized and timed
+       in the base layers. RTL change for release 1.1.
+     - Release 1.1's run record gives the setup slack through the
+       allocation gates at SS; release 1.2's timing of the patched paths in
+       every mode.
+     - open until release 1.1's run
+   * - R3-3
+     - high
+     - The ECO stage replaces each touched net's whole wire and routes it on
+       M2 to M7, and routes again the nets of pins found off their access
+       points, so M5 to M9 change and the ``frozen`` check fails. Lowering
+       the top routing layer on a routed database stops at DRT-0155.
+     - Release 1.2's ECO routes in a session of its own with the signal
+       layers limited to M2 to M4, keeping each touched net's wire and
+       routing only its new branches. Its shapes are compared layer by layer
+       with release 1.1's before sign-off.
+     - Release 1.2's ECO route, and a layer-by-layer comparison of the
+       release 1.1 and 1.2 GDS, seen to fail once on a changed M5 shape;
+       sign-off ``frozen`` with the held masks named.
+     - open until release 1.2
+   * - R3-4
+     - medium
+     - A synchronizer built from spare flops escapes the shift-mode hold
+       exception on ``u_cfg_sync.stage1_q*`` and the crossing entries of the
+       ring's ``ctrl_q`` flops. A spare flop at a chain's end drives
+       ``scan_out``, so using it would change the scan description.
+     - Reserved ``CTRL`` bits 7:3 in release 1.1, each with its ring flop
+       and its synchronizer in ``u_cfg_sync``, which the crossing entries
+       and the shift exception cover, so release 1.2 adds no crossing. No
+       spare flop ends a chain. RTL change for release 1.1.
+     - Sign-off ``crossings`` and shift timing; the scan description and
+       ``make check-spares``, which finds no spare flop at a chain's end.
+     - open until release 1.1's run
+   * - R3-5
+     - medium
+     - Tiles of 20 um leave a corner 20 um from its group, and the macro
+       rows, which block M1 to M4, leave at least four of the seven bank
+       channels (8 x 42 um) without a group. Registers in those channels are
+       then about 45 um of routed length from a spare.
+     - One more group at mid-height in each bank channel. The reach is
+       stated as routed length on M2 to M4, about 20 um.
+     - ``make check-spares`` on the placed and the final database, and
+       ``make test-check-spares``, with one channel group removed, which
+       must fail.
+     - open until release 1.1's run

@@ -477,14 +477,15 @@ held in the stop when ``ring_rst_n`` falls is lost.
    * - 0
      - ``ID``
      - read
-     - ``0x4D42_5001``
-     - block identification
+     - ``0x4D42_5011`` in release 1.1
+     - bits 31:8 ``0x4D4250``, bits 7:0 the revision (Identification,
+       below)
    * - 1
      - ``CTRL``
      - read/write
-     - ``0x7``
+     - ``0x07``
      - bit 0 uBTB enable, bit 1 table override enable, bit 2 return-stack
-       enable; other bits read 0
+       enable, bits 7:3 reserved; bits 31:8 read 0
    * - 2
      - ``HOLD``
      - read/write
@@ -507,6 +508,16 @@ bit 1 clear the tables never redirect, and ``ftq_br_taken`` gives the uBTB's
 directions. With bit 2 clear a return is predicted to its stored
 target like any other jump, and not taken when that target is out of reach.
 
+``CTRL`` bits 7:3 are reserved. They reset to 0, hold what is written and
+read it back, and have no effect in release 1.1. Each reaches the core
+through its own synchronizer, like bits 2:0, so a ring write is seen by the
+core as the Collisions table states. Software should write them 0.
+
+Release 1.2 is planned to make bit 3 allocation disable. With the bit set,
+an update whose provider was wrong allocates no table entry and decrements
+no useful counter in place of an allocation. Counters, useful steps and
+uBTB training go on as with the bit clear.
+
 Test access port
 ----------------
 
@@ -521,7 +532,8 @@ the falling edge of ``tck``, as do the update stages.
      - data register
    * - ``IDCODE``
      - ``0001``
-     - 32 bits, ``0x1BD0_0A1F``; selected after reset
+     - 32 bits, ``0x2BD0_0A1F`` in release 1.1, bits 31:28 the version
+       (Identification, below); selected after reset
    * - ``MBIST_CTRL``
      - ``1000``
      - 1 bit, start. A 0 to 1 change of the updated value starts one BIST run
@@ -538,6 +550,41 @@ domain, and read 0 otherwise. Macros 0 to 11 are T1 bank 0, T1 bank 1, T2
 bank 0 and so on to T6 bank 1, and macros 12 and 13 are the base banks 0 and 1.
 A BIST run takes 10 x 256 core cycles plus a few for the pipeline. Done stays
 set until the next start or core reset.
+
+Identification
+--------------
+
+The low byte of the ring ``ID`` register is the revision, and bits 31:28 of
+the TAP ``IDCODE`` are the version. ``ID`` bits 31:8 are ``0x4D4250`` and
+``IDCODE`` bits 27:0 are ``0xBD0_0A1F`` in every release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - revision
+     - ``ID``
+     - version
+     - ``IDCODE``
+   * - 1.0
+     - ``0x01``
+     - ``0x4D42_5001``
+     - ``0x1``
+     - ``0x1BD0_0A1F``
+   * - 1.1
+     - ``0x11``
+     - ``0x4D42_5011``
+     - ``0x2``
+     - ``0x2BD0_0A1F``
+   * - 1.2, planned
+     - ``0x12``
+     - ``0x4D42_5012``
+     - ``0x3``
+     - ``0x3BD0_0A1F``
+
+From release 1.1 on, each revision and version bit is set by a tie cell in
+the layout, so a release made in metal alone changes them (*Specification of
+mandevilla-bpu*, Revision and version).
 
 Resets
 ------

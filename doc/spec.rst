@@ -5,8 +5,8 @@ mandevilla-bpu is the shared branch predictor of a two-thread server core. Each
 core cycle it predicts one fetch block of up to 32 bytes for one thread, and it
 accepts at most one resolved block from the back end. It is built in ASAP7 for
 900 MHz at the slow corner (SS, 0.63 V, 100 C) as one flat level named
-``bpu``, of about 50,000 placed cells and 14 SRAM macros, with full scan and
-memory BIST. The ports, registers and latencies are in the interface
+``bpu``, of about 50,000 placed cells (spare cells counted apart) and 14 SRAM
+macros, with full scan and memory BIST. The ports, registers and latencies are in the interface
 document. This page describes how the block works inside and derives its
 sizes and budgets.
 
@@ -216,6 +216,10 @@ the metadata and the ports:
   0}``. When no such table exists, each table above *P* with useful above 0
   has it decremented.
 
+The allocation condition of each slot (provider wrong and *P* < 6) passes
+through a kept gate before it selects either the allocation or the
+decrement (Allocation gates, below).
+
 Every change starts from the raw entries in the metadata, so updates never
 read the tables. Only the tables whose entry changes are written, and the
 base only when its word changes. All writes of one update go together, to
@@ -370,7 +374,9 @@ Signals that cross domains are few: the ring's ``CTRL`` and ``HOLD`` into the
 core through two-flop synchronizers (they are quasi-static, so a new value may
 arrive bit by bit over one cycle), the BIST start into the core, and BIST done
 into the TAP, with pass and the flags qualified by it. Each has its own
-synchronizer wrapper, ``bpu_sync``.
+synchronizer wrapper, ``bpu_sync``. The configuration synchronizer
+``u_cfg_sync`` is 12 bits wide, ``{HOLD[3:0], CTRL[7:0]}``, and carries the
+reserved ``CTRL`` bits too (Reserved configuration bits, below).
 
 The TAP controller, its instruction register, the update stages and TDO are
 cleared asynchronously by ``trst_n`` itself, so the TAP resets with ``tck``
@@ -615,7 +621,145 @@ asynchronously or use the falling edge of ``tck``. The 16 chains are ordered
 by placement and balanced so that none is more than 2% longer than the
 shortest. A lockup latch (``DLLx1``) sits at each change of clock domain, and
 the chains are timed in shift. Clock gates take ``scan_en`` on their test
-enable. No chain ends on the first stage of a synchronizer.
+enable. No chain ends on the first stage of a synchronizer, or on a spare
+flop (Spare groups, below).
+
+Spare cells and changes in metal
+--------------------------------
+
+Each of the 96 cores carries ``bpu``, so a change found after the base layers
+are frozen must be made in metal alone. Release 1.0 has no spare cell, and
+only synthesis can move its revision. Release 1.1 keeps 1.0's function,
+outline, pins, floorplan regions, clocks and constraints, and adds what a
+later change in metal needs: groups of spare cells, reserved ``CTRL`` bits
+with their crossings, a kept gate on each slot's allocation condition, and
+revision and version bits taken from tie cells. What each release reads is
+given in *Interface of bpu*, Identification.
+
+Spare groups
+^^^^^^^^^^^^
+
+A spare group holds thirteen cells of the kit, all ``_ASAP7_75t_L``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - function in the instance name
+     - cell
+     - count
+   * - ``inv``
+     - ``INVx2``
+     - 2
+   * - ``nand``
+     - ``NAND2x1``
+     - 2
+   * - ``nor``
+     - ``NOR2x1``
+     - 2
+   * - ``ao``
+     - ``AO22x1``
+     - 1
+   * - ``oa``
+     - ``OA22x2``
+     - 1
+   * - ``xor``
+     - ``XOR2x1``
+     - 1
+   * - ``buf``
+     - ``BUFx4f``
+     - 1
+   * - ``flop``
+     - ``SDFHx1``
+     - 2
+   * - ``tie``
+     - ``TIELOx1``
+     - 1
+
+The instances are named ``spare_<g>_<function>_<k>``, with *g* the group
+number and *k* 0 or 1 (for example ``spare_12_nand_1``).
+
+The flow places the groups after global placement, at fixed places. The
+standard-cell area is divided into tiles of about 20 x 20 um, and a group
+sits near the centre of each tile that has room for it clear of the macros
+and their halos. The tiles alone leave a corner about 20 um from its group,
+and the macro rows block M1 to M4, so a register in a bank channel would be
+about 45 um of routed length from the nearest tile group. One more group
+therefore sits at mid-height in each of the seven bank channels. With these,
+a standard cell is within about 20 um of routed length on M2 to M4 from a
+group. ``make check-spares`` holds the placed and the final database to this
+reach and to the groups' contents, ties, clocks and chains, and ``make
+test-check-spares``, with one channel group removed, must fail.
+
+Every gate input of a group is on the group's tie-low, and every gate output
+is open. The gates and the tie-low are ``dont_touch``, so repair, resizing,
+hold insertion, the ECO and fill leave them as placed. The spare flops are
+not ``dont_touch``, because that would keep the clock-tree builder from
+them. Each is a leaf of the clock tree of its area, on ``ring_clk`` in the
+tiles that hold the ring stop (at least four such flops) and on ``clk``
+everywhere else. Their data inputs are on the tie-low and their scan enable
+on ``scan_en``. They are stitched into the chains by placement like any
+other flop, but never at a chain's end, so a later use of one needs neither
+a clock nor a scan change. The chains keep their 2% balance and their
+lockup latches.
+
+Revision and version
+^^^^^^^^^^^^^^^^^^^^
+
+The low byte of the ring ``ID`` register is the revision, and bits 31:28 of
+the TAP ``IDCODE`` are the version. Each of these twelve bits comes from a
+pair of kit tie cells instantiated in the RTL beside its read logic, a
+``TIEHIx1_ASAP7_75t_L`` (pin ``H``) and a ``TIELOx1_ASAP7_75t_L`` (pin
+``L``). The read logic takes the pin of the bit's value, and the other cell
+of the pair is left open as the alternate. Both cells are kept as instances
+through synthesis and placement, so a later release moves a bit by
+connecting its read logic to the other cell of its pair, a change of metal
+alone.
+
+Reserved configuration bits
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``CTRL`` is 8 bits wide. Bits 7:3 are reserved. They are written and read
+like bits 2:0, reset to 0, and have no effect in release 1.1. Each has its
+ring flop (``u_ring.ctrl_q[7:3]``) and a two-flop synchronizer into the core
+in ``u_cfg_sync``, and these flops are kept through synthesis although the
+core reads nothing from them. A later function on one of the bits then
+needs no new crossing, and the crossing entries and the shift-mode hold
+exception that cover bits 2:0 already cover it.
+
+Allocation gates
+^^^^^^^^^^^^^^^^
+
+Allocation policy is the part of a tagged predictor most likely to change
+after tape-out. In the update unit, each slot's allocation condition
+(provider wrong and *P* < 6) passes through a kept ``AND2x2_ASAP7_75t_L``
+whose other input is on a ``TIEHIx1_ASAP7_75t_L``. The gate's output takes
+the place of the condition in both the allocation and the useful decrement
+that stands in for it, so the function is unchanged in release 1.1. The
+gates are sized and timed in the base layers, because a spare gate 15 to
+20 um away would add about 40 to 60 ps to a full-cycle path that a change in
+metal cannot repair.
+
+Release 1.2, planned
+^^^^^^^^^^^^^^^^^^^^
+
+Release 1.2 is planned as a change in metal alone on release 1.1's layout.
+``CTRL`` bit 3 becomes allocation disable (*Interface of bpu*, Configuration
+ring). The synchronized bit, inverted by a spare inverter, goes to the
+second input of both allocation gates in place of the tie-high. The net from
+the synchronizer by the ring stop to the update unit in the west strip is
+about 150 um long, so it runs through the spare buffers of the groups on its
+way, in segments of at most about 50 um, to meet the slew limit. The
+revision and version bits move to release 1.2's values.
+
+No instance is added, removed, moved or resized, fill included. The change
+is routed on M2 to M4 with every other wire held, and M5 to M9 and their vias
+stay as in release 1.1. Release 1.1's RTL and flow scripts stay as they are,
+so the build still gives 1.1's database. The RTL change of release 1.2 is a
+patch that the build applies to a copy, and its ECO is a script on 1.1's
+final database with its own sign-off configuration, under the same limits.
+A part of the change that the spares within reach cannot make within timing
+is listed as a miss, with the spare mix that would have served, and no cell
+is added for it.
 
 Budgets
 -------
@@ -667,7 +811,9 @@ placed cells with the clock tree and hold buffers. Nothing is added to reach
 the old figure. Run 05 placed 47,443 cells, taps and fill aside, 4,472 of
 them delay cells for hold; with the scan chains ordered by clock-tree leaf,
 run 07 placed 44,430, 1,521 of them delay cells, so the planned 45,000
-stands.
+stands. Release 1.1 adds spare groups of thirteen cells each (Spare cells
+and changes in metal, above), which stand outside the planned size and are
+counted apart from it.
 
 RTL freeze
 ----------
@@ -683,3 +829,11 @@ TAP directly instead of through a ``tck`` reset synchronizer, so that the TAP
 leaves Test-Logic-Reset on the first ``tck`` edge after the release. The
 bench run ``test=tap_reset`` failed on the frozen RTL and passes on the
 change, and the rest of the logic is as frozen.
+
+Release 1.1 changes the RTL again, because a change after the base layers
+are frozen must be made in metal, and the cells and nets that it needs must
+already be in the base layers. The change adds the reserved ``CTRL`` bits 7:3
+with their ring flops and synchronizers, the revision and version bits from
+tie cells, and the allocation gates (Spare cells and changes in metal,
+above). The function is 1.0's apart from the revision fields and the
+reserved bits, and the outline, pins and constraints are as frozen.

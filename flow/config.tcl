@@ -105,6 +105,27 @@ set route(power_layers) {M8 M9}
 set place(density) 0.62
 set place(overflow) 0.10
 
+# Spare groups, placed after global placement on tiles over the
+# standard-cell area and at mid-height in each bank channel, each group's
+# cells in three rows. Tiles of 20 um left cells at the core edges 20.3 um
+# from a group's farthest function, since a tile's corner lies 19.6 um from
+# its centre and a group spans 2.4 um; 18 um tiles give 19.2 um.
+set spare(tile) 18.0
+set spare(rows) 3
+set spare(cells) {
+  inv  INVx2_ASAP7_75t_L   2
+  nand NAND2x1_ASAP7_75t_L 2
+  nor  NOR2x1_ASAP7_75t_L  2
+  ao   AO22x1_ASAP7_75t_L  1
+  oa   OA22x2_ASAP7_75t_L  1
+  xor  XOR2x1_ASAP7_75t_L  1
+  buf  BUFx4f_ASAP7_75t_L  1
+  flop SDFHx1_ASAP7_75t_L  2
+  tie  TIELOx1_ASAP7_75t_L 1
+}
+set spare(ring_flops) 4
+set spare(hooks) {*.u_tie_high *.u_tie_low *.u_alloc_tie}
+
 # Placement repair: 1047 ps of room at the registers less the 870 ps budget
 # of path delay at placement
 set place(setup_margin) 180

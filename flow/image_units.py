@@ -36,6 +36,7 @@ units = [
     ("u_tap", "TAP", 0x17becf),
     ("u_mbist", "memory BIST", 0xbcbd22),
     ("sync", "synchronizers and resets", 0x5b2c6f),
+    ("spare", "spare cell groups", 0xff00ff),
 ]
 unit_order = {name: index for index, (name, _, _) in enumerate(units)}
 other_colour = 0xbfbfbf
@@ -47,6 +48,8 @@ def unit_of(instance_name):
     prefix = instance_name.split(".")[0]
     if re.fullmatch(r"u_\w+_(sync|reset)", prefix):
         return "sync"
+    if re.match(r"spare_\d+_", prefix):
+        return "spare"
     return prefix if prefix in unit_order else None
 
 
@@ -177,7 +180,7 @@ outline_layer = new_layer(0x4a5568, hollow=True, width=1)
 canvas.shapes(outline_layer).insert(die)
 
 # Legend below the die
-entries = [(name, f"{description} ({name})" if name != "sync" else description) for name, description, _ in units]
+entries = [(name, f"{description} ({name})" if name not in ("sync", "spare") else description) for name, description, _ in units]
 entries += [("other", "clock tree, repair, hold, lockups"), ("macro", "SRAM macro, pin edge dark"), ("pin", "signal pin")]
 swatch = int(2.4 * micron)
 columns = 3

@@ -19,6 +19,7 @@ place_pins -hor_layers $floorplan(pin_layers_side) -ver_layers $floorplan(pin_la
 global_placement -timing_driven -density $place(density) -overflow $place(overflow)
 puts "global placement: [elapsed $step]"
 
+source flow/spares.tcl
 source flow/scan_stitch.tcl
 
 # Port buffers. buffer_ports leaves out the inputs under case analysis.
@@ -32,6 +33,15 @@ foreach port {scan_en test_mode} {
   insert_buffer -net [[$bterm getNet] getName] -buffer_cell $synth(driver) \
     -buffer_name ${port}_input -net_name ${port}_buffered \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+# The RTL's revision, version and allocation ties keep their instances, so
+# that a later release can move them in metal
+foreach inst [$block getInsts] {
+  foreach pattern $spare(hooks) {
+    if {[string match $pattern [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
 }
 repair_tie_fanout [lindex $synth(tie_low) 0]/[lindex $synth(tie_low) 1]
 repair_tie_fanout [lindex $synth(tie_high) 0]/[lindex $synth(tie_high) 1]

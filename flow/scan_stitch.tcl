@@ -112,8 +112,9 @@ foreach chain $slab_chains {
   incr taken $size
 
   # A chain may not end on the first stage of a synchronizer, whose input
-  # is asynchronous in every functional mode.
-  for {set end [expr {[llength $order] - 1}]} {[string match *stage1_q* [[lindex $order $end 0] getName]]} {incr end -1} {}
+  # is asynchronous in every functional mode, nor on a spare flop, which a
+  # later metal change may take.
+  for {set end [expr {[llength $order] - 1}]} {[regexp {stage1_q|^spare_} [[lindex $order $end 0] getName]]} {incr end -1} {}
   if {$end != [llength $order] - 1} {
     set moved [lindex $order end]
     lset order end [lindex $order $end]

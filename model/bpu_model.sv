@@ -15,6 +15,11 @@ package bpu_model_pkg;
   localparam int TABLE_KEYS = 7 * 2 * 256;
   localparam int BASE_TABLE = 6;
 
+  // Register values of this release
+  localparam bit [31:0] RING_ID = 32'h4D42_5011;
+  localparam bit [31:0] IDCODE = 32'h2BD0_0A1F;
+  localparam bit [7:0] CTRL_RESET = 8'h07;
+
   typedef bit [38:1] addr_t;
 
   typedef struct packed {
@@ -237,7 +242,7 @@ package bpu_model_pkg;
     bit          ends_taken;
     bit [1:0]    action;
     ckpt_t       ckpt;
-    bit [2:0]    ctrl;
+    bit [7:0]    ctrl;
 
     bit [7:0]    index[6];
     bit [11:0]   tag[6];
@@ -265,7 +270,7 @@ package bpu_model_pkg;
     addr_t       pc_next[2];
     bit [4:0]    idx_last[2];
 
-    bit [2:0]    ctrl;
+    bit [7:0]    ctrl;
     bit [3:0]    hold;
     bit          tables_ready;
 
@@ -275,7 +280,7 @@ package bpu_model_pkg;
     int          last_write_keys[$];
 
     function new();
-      ctrl = 3'b111;
+      ctrl = CTRL_RESET;
       hold = 4'd8;
       next_uid = 1;
       reset_core();
@@ -301,8 +306,17 @@ package bpu_model_pkg;
     endfunction
 
     function void reset_ring();
-      ctrl = 3'b111;
+      ctrl = CTRL_RESET;
       hold = 4'd8;
+    endfunction
+
+    // CTRL bits 7:3 are stored and read back, and nothing reads them
+    function void write_ctrl(bit [31:0] data);
+      ctrl = data[7:0];
+    endfunction
+
+    function bit [31:0] read_ctrl();
+      return {24'd0, ctrl};
     endfunction
 
     // Table clear and passing BIST both leave zeros

@@ -106,9 +106,9 @@ module bpu (
     assign tap_rst_n = trst_n;
 
     // Configuration ring
-    wire [2:0] ring_cfg_ctrl;
+    wire [7:0] ring_cfg_ctrl;
     wire [3:0] ring_cfg_hold;
-    wire [2:0] cfg_ctrl;
+    wire [7:0] cfg_ctrl;
     wire [3:0] cfg_hold;
 
     bpu_ring u_ring (
@@ -125,7 +125,8 @@ module bpu (
         .cfg_hold        (ring_cfg_hold)
     );
 
-    bpu_sync #(.WIDTH(7), .RESET_VALUE({4'd8, 3'b111})) u_cfg_sync (
+    // CTRL bits 7:3 are reserved and read by nothing in the core
+    bpu_sync #(.WIDTH(12), .RESET_VALUE({4'd8, 8'b0000_0111})) u_cfg_sync (
         .clk   (clk),
         .rst_n (core_rst_n),
         .d     ({ring_cfg_hold, ring_cfg_ctrl}),

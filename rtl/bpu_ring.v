@@ -14,7 +14,7 @@ module bpu_ring (
   output [44:0] ring_out_data,
   input         ring_out_credit,
   input  [6:0]  ring_stop_id,
-  output [2:0]  cfg_ctrl,
+  output [7:0]  cfg_ctrl,
   output [3:0]  cfg_hold
 );
 
@@ -26,7 +26,8 @@ module bpu_ring (
   localparam [3:0] ADDRESS_HOLD    = 4'd2;
   localparam [3:0] ADDRESS_SCRATCH = 4'd3;
 
-  localparam [31:0] ID_VALUE = 32'h4D42_5001;
+  localparam [23:0] ID_PREFIX = 24'h4D4250;
+  localparam [7:0]  REVISION  = 8'h11;
 
   reg  [44:0] entry0_q;
   reg  [44:0] entry1_q;
@@ -37,7 +38,7 @@ module bpu_ring (
   reg  [1:0]  out_credits_q;
   reg         out_valid_q;
   reg  [44:0] out_data_q;
-  reg  [2:0]  ctrl_q;
+  reg  [7:0]  ctrl_q;
   reg  [3:0]  hold_q;
   reg  [31:0] scratch_q;
 
@@ -51,6 +52,9 @@ module bpu_ring (
   wire        take_write;
   wire        take_read;
   reg  [31:0] read_value;
+  wire [7:0]  revision;
+
+  genvar i;
 
   // Head of the input buffer
   assign head         = read_pointer_q[0] ? entry1_q : entry0_q;
@@ -108,11 +112,33 @@ module bpu_ring (
     end
   end
 
+  // Revision tie cells
+  // Each bit reads the tie cell of its value and leaves the other of its pair
+  // open, so that a later revision can be set by a change of metal alone.
+  generate
+    for (i = 0; i < 8; i = i + 1) begin : g_revision
+      wire high;
+      wire low;
+
+      (* keep *)
+      TIEHIx1_ASAP7_75t_L u_tie_high (
+        .H (high)
+      );
+
+      (* keep *)
+      TIELOx1_ASAP7_75t_L u_tie_low (
+        .L (low)
+      );
+
+      assign revision[i] = REVISION[i] ? high : low;
+    end
+  endgenerate
+
   // Register read
   always @(*) begin
     case (head_address)
-      ADDRESS_ID:      read_value = ID_VALUE;
-      ADDRESS_CTRL:    read_value = {29'd0, ctrl_q};
+      ADDRESS_ID:      read_value = {ID_PREFIX, revision};
+      ADDRESS_CTRL:    read_value = {24'd0, ctrl_q};
       ADDRESS_HOLD:    read_value = {28'd0, hold_q};
       ADDRESS_SCRATCH: read_value = scratch_q;
       default:         read_value = 32'd0;
@@ -122,12 +148,12 @@ module bpu_ring (
   // Register write
   always @(posedge ring_clk) begin
     if (!ring_rst_n) begin
-      ctrl_q    <= 3'b111;
+      ctrl_q    <= 8'b0000_0111;
       hold_q    <= 4'd8;
       scratch_q <= 32'd0;
     end else if (take_write) begin
       if (head_address == ADDRESS_CTRL) begin
-        ctrl_q <= head_data[2:0];
+        ctrl_q <= head_data[7:0];
       end
       if (head_address == ADDRESS_HOLD) begin
         hold_q <= head_data[3:0];

@@ -10,7 +10,11 @@ module bpu_sync #(
   output [WIDTH-1:0] q
 );
 
+  // Both stages are kept, because reserved bits have no reader yet and the
+  // constraints name these registers.
+  (* keep *)
   reg [WIDTH-1:0] stage1_q;
+  (* keep *)
   reg [WIDTH-1:0] stage2_q;
 
   always @(posedge clk) begin

@@ -39,7 +39,8 @@ module bpu_tap (
   localparam [3:0] MBIST_CTRL   = 4'b1000;
   localparam [3:0] MBIST_STATUS = 4'b1001;
 
-  localparam [31:0] IDCODE_VALUE = 32'h1BD0_0A1F;
+  localparam [27:0] IDCODE_FIXED = 28'hBD0_0A1F;
+  localparam [3:0]  VERSION      = 4'h2;
 
   (* fsm_encoding = "none" *)
   reg  [3:0]  state_q;
@@ -56,6 +57,9 @@ module bpu_tap (
   wire [15:0] status;
   reg  [31:0] dr_capture;
   wire        dr_out;
+  wire [3:0]  version;
+
+  genvar i;
 
   // Controller
   always @(*) begin
@@ -119,12 +123,34 @@ module bpu_tap (
   // Pass and fail flags are stable only once done is seen here.
   assign status = {mbist_fail & {14{mbist_done}}, mbist_pass & mbist_done, mbist_done};
 
+  // Version tie cells
+  // Each bit reads the tie cell of its value and leaves the other of its pair
+  // open, so that a later version can be set by a change of metal alone.
+  generate
+    for (i = 0; i < 4; i = i + 1) begin : g_version
+      wire high;
+      wire low;
+
+      (* keep *)
+      TIEHIx1_ASAP7_75t_L u_tie_high (
+        .H (high)
+      );
+
+      (* keep *)
+      TIELOx1_ASAP7_75t_L u_tie_low (
+        .L (low)
+      );
+
+      assign version[i] = VERSION[i] ? high : low;
+    end
+  endgenerate
+
   // Data shift stage
   // Every data register enters at bit 31 and leaves at bit 32 - length,
   // so a register shorter than 32 bits is captured into the top bits.
   always @(*) begin
     if (select_idcode) begin
-      dr_capture = IDCODE_VALUE;
+      dr_capture = {version, IDCODE_FIXED};
     end else if (select_status) begin
       dr_capture = {status, 16'd0};
     end else if (select_ctrl) begin

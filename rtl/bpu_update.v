@@ -162,6 +162,25 @@ module bpu_update (
             wire [5:0] allocate = free & ~(free - 6'd1);
             wire no_free = free == 6'b0;
 
+            // Allocation gate
+            // A kept AND with its second input on a tie-high cell, so that a
+            // later release can gate allocation by a change of metal alone.
+            wire alloc_condition = wrong & (provider != 3'd6);
+            wire alloc_tie;
+            wire alloc_enable;
+
+            (* keep *)
+            TIEHIx1_ASAP7_75t_L u_alloc_tie (
+                .H (alloc_tie)
+            );
+
+            (* keep *)
+            AND2x2_ASAP7_75t_L u_alloc_gate (
+                .A (alloc_condition),
+                .B (alloc_tie),
+                .Y (alloc_enable)
+            );
+
             assign base_step[slot] = in_br_valid[slot] & (provider == 3'd0);
 
             for (table_num = 0; table_num < 6; table_num = table_num + 1) begin : g_half
@@ -171,8 +190,8 @@ module bpu_update (
                 wire [1:0]  useful = half[1:0];
 
                 wire is_provider = in_br_valid[slot] & (provider == table_num + 1);
-                wire is_allocated = wrong & allocate[table_num];
-                wire is_decayed = wrong & no_free & above[table_num];
+                wire is_allocated = alloc_enable & allocate[table_num];
+                wire is_decayed = alloc_enable & no_free & above[table_num];
 
                 wire [2:0] count_next = resolved ? ((count == 3'b011) ? count : count + 3'd1)
                                                  : ((count == 3'b100) ? count : count - 3'd1);

@@ -12,7 +12,7 @@ files (``flow/``, ``constraints/``, ``rtl/``, ``design.json``, ``scripts/``,
 The sign-off tool gave ``SIGNOFF PASS`` with ``signoff/pending`` empty, and
 every project check passed on the final netlist and layout. On that build,
 ``signoff run signoff/bpu.toml --release`` passed, and so did ``make views``
-and ``make views-check``. Commit 75dfaca is release 1.0, tagged ``v1.0``.
+and ``make views-check``. Commit 75dfaca is release 1.0.
 
 The layout is run 07e's to the byte: ``5_route.odb`` has run 07's MD5
 (11fb5b48...) and ``6_final.odb`` run 07e's (32ba4690...). Every stage

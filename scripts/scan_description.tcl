@@ -177,6 +177,13 @@ foreach entry $chains {
     lassign $latch name clock after
     puts $out "    Ann {* lockup latch $name, clocked by $clock, after $after *}"
   }
+  set position 0
+  foreach cell $cells {
+    incr position
+    if {[string match spare_* [lindex $cell 0]]} {
+      puts $out "    Ann {* spare flop [lindex $cell 0], cell $position of [llength $cells] *}"
+    }
+  }
   puts $out "    ScanCells"
   foreach cell $cells {
     lassign $cell name inversions

@@ -7,7 +7,7 @@ module bist_netlist_tb;
   localparam [3:0]  IDCODE       = 4'b0001;
   localparam [3:0]  MBIST_CTRL   = 4'b1000;
   localparam [3:0]  MBIST_STATUS = 4'b1001;
-  localparam [31:0] IDCODE_VALUE = 32'h1BD0_0A1F;
+  localparam [31:0] IDCODE_VALUE = 32'h2BD0_0A1F;
 
   // Core cycles of a run: ten passes over 256 rows, and some for the pipeline
   localparam RUN_CYCLES = 10 * 256 + 16;

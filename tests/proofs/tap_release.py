@@ -62,7 +62,8 @@ for name, text, check, expect_pass in cases:
     folder = out / name
     folder.mkdir(parents=True, exist_ok=True)
     (folder / "bpu_tap.v").write_text(text)
-    (folder / "check.ys").write_text(f"""read_verilog {folder / 'bpu_tap.v'}
+    (folder / "check.ys").write_text(f"""read_verilog {root / 'tests/xcheck/tie_high_model.v'} {root / 'tests/xcheck/tie_low_model.v'}
+read_verilog {folder / 'bpu_tap.v'}
 hierarchy -check -top bpu_tap
 proc
 flatten

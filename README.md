@@ -23,7 +23,7 @@ in [runs/](runs/README.rst).
 
 ## Status
 
-**Release 1.0 is commit 75dfaca, tagged `v1.0`.** Run 08 was one `make
+**Release 1.0 is commit 75dfaca.** Run 08 was one `make
 signoff` from an empty build folder at that commit, with every thread count
 pinned, and took 3 h 57 min: `SIGNOFF PASS` (28 checks, `signoff/pending`
 empty), and every project check passed on its final netlist and layout. On
@@ -183,6 +183,21 @@ One change has been made since, at commit 293345a, for review case R2-5:
 synchronizer, so that the TAP leaves Test-Logic-Reset on the first `tck`
 edge after the release with TMS held at 1. `test=tap_reset` failed on the
 frozen RTL and passes on the change.
+
+Release 1.1 changes the RTL a second time, because a change found after
+the base layers are frozen must be made in metal alone, and the cells and
+nets that such a change needs must already be in the base layers. `CTRL`
+becomes 8 bits, with bits 7:3 reserved (read and write, reset 0, no
+effect), each with its ring flop and a two-flop synchronizer into the core.
+The revision (the low byte of the ring `ID`) and the version (bits 31:28 of
+the TAP `IDCODE`) come from kit tie cells, one pair a bit, so that a later
+release moves them in metal. Release 1.1 reads `ID` 0x4D425011 and
+`IDCODE` 0x2BD00A1F. Each slot's allocation condition passes through a
+kept 2-input AND whose other input is tied high, so that release 1.2 can
+disable allocation through it. The function is 1.0's apart from the
+revision fields and the reserved bits, and the outline, pins and
+constraints are as frozen (*Specification of mandevilla-bpu*, Spare cells
+and changes in metal).
 
 ## Building
 
