@@ -679,14 +679,17 @@ The instances are named ``spare_<g>_<function>_<k>``, with *g* the group
 number and *k* 0 or 1 (for example ``spare_12_nand_1``).
 
 The flow places the groups after global placement, at fixed places. The
-standard-cell area is divided into tiles of about 20 x 20 um, and a group
-sits near the centre of each tile that has room for it clear of the macros
-and their halos. The tiles alone leave a corner about 20 um from its group,
-and the macro rows block M1 to M4, so a register in a bank channel would be
-about 45 um of routed length from the nearest tile group. One more group
-therefore sits at mid-height in each of the seven bank channels. With these,
-a standard cell is within about 20 um of routed length on M2 to M4 from a
-group. ``make check-spares`` holds the placed and the final database to this
+core is divided into tiles, and a group sits near the centre of each tile
+that has room for it clear of the macros and their halos. Tiles of 20 um
+would leave a tile corner 19.6 um from the group's centre, and a group's
+cells spread over about 2.4 um, so the cells at the core edges would lie up
+to 20.3 um from a group's farthest function. The tiles are therefore 18 um
+(11 columns of 17.4 um and 7 rows of 17.1 um). The macro rows block M1 to
+M4, so a register in a bank channel would be about 45 um of routed length
+from the nearest tile group, and one more group sits at mid-height in each
+of the seven bank channels. This gives 78 groups (71 on tiles, 7 in the
+channels) and 1,014 cells, and every standard cell is within 20 um of
+routed length on M2 to M4 from a cell of each function. ``make check-spares`` holds the placed and the final database to this
 reach and to the groups' contents, ties, clocks and chains, and ``make
 test-check-spares``, with one channel group removed, must fail.
 
@@ -811,9 +814,9 @@ placed cells with the clock tree and hold buffers. Nothing is added to reach
 the old figure. Run 05 placed 47,443 cells, taps and fill aside, 4,472 of
 them delay cells for hold; with the scan chains ordered by clock-tree leaf,
 run 07 placed 44,430, 1,521 of them delay cells, so the planned 45,000
-stands. Release 1.1 adds spare groups of thirteen cells each (Spare cells
-and changes in metal, above), which stand outside the planned size and are
-counted apart from it.
+stands. Release 1.1 adds 78 spare groups of thirteen cells each, 1,014
+cells (Spare cells and changes in metal, above), which stand outside the
+planned size and are counted apart from it.
 
 RTL freeze
 ----------

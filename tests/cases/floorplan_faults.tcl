@@ -42,7 +42,7 @@ foreach inst [$block getInsts] {
   }
 }
 foreach inst [$block getInsts] {
-  if {[string match INVx* [[$inst getMaster] getName]]} {
+  if {[string match INVx* [[$inst getMaster] getName]] && ![$inst isFixed]} {
     $inst setLocation [expr {[$box xMin] - $dbu / 2}] [expr {[$box yMin] + 10 * $dbu}]
     break
   }
@@ -52,7 +52,7 @@ foreach inst [$block getInsts] {
 set swapped 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
-  if {[regexp {^(.*)_L$} $name -> base] && ![regexp {^(SDF|DFF|DLL|ICG|TAP)} $name] && [incr swapped] % 2} {
+  if {[regexp {^(.*)_L$} $name -> base] && ![regexp {^(SDF|DFF|DLL|ICG|TAP)} $name] && ![$inst isDoNotTouch] && [incr swapped] % 2} {
     set twin [[ord::get_db] findMaster ${base}_SL]
     if {$twin ne "NULL"} {
       $inst swapMaster $twin
