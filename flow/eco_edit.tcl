@@ -8,7 +8,7 @@ source flow/lib.tcl
 source flow/eco_access.tcl
 source flow/eco_wires.tcl
 set start [clock milliseconds]
-file delete $build/reports/eco_routed_nets.txt
+file delete $build/reports/eco_routed_nets.txt $build/reports/eco_release_nets.txt
 set slew_listed [file exists $build/reports/eco_slew.txt]
 if {![file exists $build/reports/eco_endpoints.txt] && !$slew_listed} {
   # Nothing to repair: the routed database passes on as it is

@@ -32,6 +32,14 @@ while {[gets $list line] >= 0} {
   dict set routed [lindex $line 0] 1
 }
 close $list
+set released [dict create]
+if {[file exists $build/reports/eco_release_nets.txt]} {
+  set list [open $build/reports/eco_release_nets.txt]
+  while {[gets $list line] >= 0} {
+    dict set released [lindex $line 0] 1
+  }
+  close $list
+}
 
 # The bounded route's wires, each read back and compared with its text
 set written 0
@@ -42,6 +50,9 @@ if {[dict get $route_report status] eq "finished"} {
     set net [$block findNet $name]
     if {$net eq "NULL" || ![dict exists $routed $name]} {
       error "eco finish: wire for net $name, which the edit did not list"
+    }
+    if {[dict exists $released $name] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
     encode_wire $net $ops
     if {[wire_ops [$net getWire]] ne $ops} {

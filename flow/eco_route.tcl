@@ -8,17 +8,31 @@
 source flow/lib.tcl
 source flow/eco_wires.tcl
 set start [clock milliseconds]
-file delete $build/reports/eco_route.txt $build/reports/eco_wires.txt $build/reports/eco_drc.rpt
+file delete $build/reports/eco_route.txt $build/reports/eco_wires.txt $build/reports/eco_drc.rpt \
+  $build/reports/eco_release_next.txt
 load_stage 5_3_eco_edit
 set block [ord::get_db_block]
+
+# Held nets that an earlier attempt's markers named are routed too
+set released [dict create]
+if {[file exists $build/reports/eco_release_nets.txt]} {
+  set list [open $build/reports/eco_release_nets.txt]
+  while {[gets $list line] >= 0} {
+    dict set released [lindex $line 0] 1
+  }
+  close $list
+}
 
 set routed [dict create]
 set list [open $build/reports/eco_routed_nets.txt]
 while {[gets $list line] >= 0} {
   set name [lindex $line 0]
   set net [$block findNet $name]
-  if {$net eq "NULL" || [$net getWire] ne "NULL"} {
+  if {$net eq "NULL" || ([$net getWire] ne "NULL" && ![dict exists $released $name])} {
     error "eco route: listed net $name is missing or has a wire"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
   dict set routed $name $net
 }
@@ -40,7 +54,7 @@ foreach net [$block getNets] {
     lappend unrouted [$net getName]
   }
 }
-puts "eco route: $held nets held as fixed metal ($shapes shapes), [dict size $routed] to route, [llength $unrouted] others without wire, [elapsed $start]"
+puts "eco route: $held nets held as fixed metal ($shapes shapes), [dict size $routed] to route ([dict size $released] of them released after markers), [llength $unrouted] others without wire, [elapsed $start]"
 
 clear_pin_access
 
@@ -63,13 +77,28 @@ if {$status eq "finished"} {
     error "eco route: the router wrote no marker report"
   }
   set markers 0
+  set named [dict create]
   set drc [open $build/reports/eco_drc.rpt]
   while {[gets $drc line] >= 0} {
     if {[string match "violation type:*" [string trim $line]]} {
       incr markers
     }
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![dict exists $routed [$net getName]]} {
+        dict set named [$net getName] 1
+      }
+    }
   }
   close $drc
+
+  # Held nets in the markers, for flow/eco_edit.sh to route with the others
+  # in another bounded attempt
+  set out [open $build/reports/eco_release_next.txt w]
+  foreach name [lsort [dict keys $named]] {
+    puts $out [list $name]
+  }
+  close $out
   set out [open $build/reports/eco_wires.txt w]
   set missing {}
   foreach name [lsort [dict keys $routed]] {
