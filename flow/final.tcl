@@ -3,7 +3,7 @@
 # patches.
 
 source flow/lib.tcl
-load_stage 5_3_eco
+load_stage 5_4_slew
 set block [ord::get_db_block]
 
 filler_placement $fill(cells)

@@ -17,7 +17,8 @@ CTS_INPUTS = $(FLOW_BUILD)/3_place.odb flow/lib.tcl flow/cts.tcl flow/scan_order
 GRT_INPUTS = $(FLOW_BUILD)/4_cts.odb flow/lib.tcl flow/global_route.tcl $(CONSTRAINTS)
 ROUTE_INPUTS = $(FLOW_BUILD)/5_1_grt.odb flow/lib.tcl flow/route.tcl
 ECO_INPUTS = $(FLOW_BUILD)/5_route.odb flow/lib.tcl flow/extract.tcl flow/eco.tcl flow/eco_edit.tcl flow/eco_edit.sh flow/eco_access.tcl flow/eco_wires.tcl flow/eco_route.tcl flow/eco_finish.tcl $(CONSTRAINTS)
-FINAL_INPUTS = $(FLOW_BUILD)/5_3_eco.odb flow/lib.tcl flow/final.tcl flow/gds.py
+SLEW_INPUTS = $(FLOW_BUILD)/5_3_eco.odb flow/lib.tcl flow/extract.tcl flow/slew.tcl $(CONSTRAINTS)
+FINAL_INPUTS = $(FLOW_BUILD)/5_4_slew.odb flow/lib.tcl flow/final.tcl flow/gds.py
 
 # hash FILE, INPUTS, SETTINGS
 define hash
@@ -33,7 +34,7 @@ define run
 	  echo "$(1) $$(( $$(date +%s) - start )) s" >> $(FLOW_BUILD)/reports/runtime.txt; exit $$status
 endef
 
-.PHONY: synth floorplan place cts grt route eco final FORCE
+.PHONY: synth floorplan place cts grt route eco slew final FORCE
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -42,6 +43,7 @@ cts: $(FLOW_BUILD)/4_cts.odb
 grt: $(FLOW_BUILD)/5_1_grt.odb
 route: $(FLOW_BUILD)/5_route.odb
 eco: $(FLOW_BUILD)/5_3_eco.odb
+slew: $(FLOW_BUILD)/5_4_slew.odb
 final: $(FLOW_BUILD)/6_final.gds
 
 $(FLOW_BUILD)/synth.hash: FORCE
@@ -65,7 +67,10 @@ $(FLOW_BUILD)/route.hash: $(FLOW_BUILD)/5_1_grt.odb FORCE
 $(FLOW_BUILD)/eco.hash: $(FLOW_BUILD)/5_route.odb FORCE
 	$(call hash,$@,$(ECO_INPUTS),kit synth cts route global_routing detailed_routing eco)
 
-$(FLOW_BUILD)/final.hash: $(FLOW_BUILD)/5_3_eco.odb FORCE
+$(FLOW_BUILD)/slew.hash: $(FLOW_BUILD)/5_3_eco.odb FORCE
+	$(call hash,$@,$(SLEW_INPUTS),kit synth eco)
+
+$(FLOW_BUILD)/final.hash: $(FLOW_BUILD)/5_4_slew.odb FORCE
 	$(call hash,$@,$(FINAL_INPUTS),kit fill)
 
 $(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/synth.hash
@@ -98,6 +103,14 @@ $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/eco.hash
 	$(call run,5_3_eco_FF,ECO_CORNER=FF $(OPENROAD) flow/eco.tcl)
 	$(call run,5_3_eco_SS,ECO_CORNER=SS $(OPENROAD) flow/eco.tcl)
 	$(call run,5_3_eco_edit,flow/eco_edit.sh)
+
+# Slew at SS and FF as routed, each corner listed in a session of its own,
+# then the listed drivers swapped to SLVT with their wires kept
+$(FLOW_BUILD)/5_4_slew.odb: $(FLOW_BUILD)/slew.hash
+	rm -f $(FLOW_BUILD)/reports/slew_drivers.txt
+	$(call run,5_4_slew_SS,SLEW_CORNER=SS $(OPENROAD) flow/slew.tcl)
+	$(call run,5_4_slew_FF,SLEW_CORNER=FF $(OPENROAD) flow/slew.tcl)
+	$(call run,5_4_slew,$(OPENROAD) flow/slew.tcl)
 
 # The final database and DEF, then the GDS streamed from that DEF
 $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/final.hash
