@@ -131,8 +131,11 @@ if {$step eq "flat"} {
   link_design bpu
   read_spef $views/bpu_$corner.spef
 
-  # The clock tree's dummy loads drive no net, so the SPEF has nothing for
-  # them; any other driver must be annotated
+  # The clock tree's dummy loads drive no net, and the open outputs of the
+  # revision ties and of the inverters behind kept synchronizer names drive
+  # a net with no load and no wire, so the SPEF has nothing for them; any
+  # other driver must be annotated
+  set loadless 0
   set annotation [sta::redirect_string_begin]
   report_parasitic_annotation -report_unannotated
   set annotation [sta::redirect_string_end]
@@ -141,10 +144,17 @@ if {$step eq "flat"} {
     if {[regexp {^Found ([0-9]+) (unannotated|partially unannotated) drivers} $line -> count]} {
       puts $line
     } elseif {[regexp {^\s*(\S+)$} $line -> pin_name]} {
-      if {[[get_pins $pin_name] net] ne "NULL"} {
-        puts "not annotated: $pin_name"
-        incr unannotated
+      set net [[get_pins $pin_name] net]
+      if {$net eq "NULL"} {
+        continue
       }
+      set net [get_nets -of_objects [get_pins $pin_name]]
+      if {[llength [get_pins -of_objects $net]] == 1 && [llength [get_ports -quiet -of_objects $net]] == 0} {
+        incr loadless
+        continue
+      }
+      puts "not annotated: $pin_name"
+      incr unannotated
     } elseif {[string trim $line] ne ""} {
       error "unparsed line in the parasitics annotation report: $line"
     }
@@ -152,6 +162,7 @@ if {$step eq "flat"} {
   if {$unannotated} {
     error "bpu_$corner.spef leaves $unannotated nets of bpu.v without parasitics"
   }
+  puts "drivers of nets without load, and so without parasitics: $loadless"
 
   # The handed-off SDC, or its translation, to show that the two time the
   # flat netlist alike
