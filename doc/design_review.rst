@@ -222,7 +222,9 @@ last column says whether the covering test or run is in place.
      - Release 1.1's run record gives the setup slack through the
        allocation gates at SS; release 1.2's timing of the patched paths in
        every mode.
-     - open until release 1.1's run
+     - run 11: +80.7 and +168.9 ps at SS through the two gates on its
+       final layout; that layout is not signed off (slew at FF), so release
+       1.1 stays open
    * - R3-3
      - high
      - The ECO stage replaces each touched net's whole wire and routes it on
@@ -249,16 +251,22 @@ last column says whether the covering test or run is in place.
        spare flop ends a chain. RTL change for release 1.1.
      - Sign-off ``crossings`` and shift timing; the scan description and
        ``make check-spares``, which finds no spare flop at a chain's end.
-     - open until release 1.1's run
+     - run 11: ``crossings`` and ``slack`` in shift passed, the scan
+       description names 156 spare flops, none at a chain's end, and
+       ``make check-spares`` passed on the final database
    * - R3-5
      - medium
      - Tiles of 20 um leave a corner 20 um from its group, and the macro
        rows, which block M1 to M4, leave at least four of the seven bank
        channels (8 x 42 um) without a group. Registers in those channels are
        then about 45 um of routed length from a spare.
-     - One more group at mid-height in each bank channel. The reach is
-       stated as routed length on M2 to M4, about 20 um.
+     - One more group at mid-height in each bank channel, and tiles of
+       18 um, since 20 um tiles left cells at the core edges 20.3 um from a
+       group's farthest function. The reach is stated as routed length on
+       M2 to M4, at most 20 um.
      - ``make check-spares`` on the placed and the final database, and
        ``make test-check-spares``, with one channel group removed, which
        must fail.
-     - open until release 1.1's run
+     - run 11: every cell within 20 um of each function (worst 18.98 um
+       placed), on the placed and the final database; the failing case
+       fails as it should in CI

@@ -135,3 +135,18 @@ of setup uncertainty; placement timing uses ideal clocks and estimated wires.
      - 0 router markers in one attempt; deck: none beyond the stock rules
      - 7,541
      - `10_signoff.rst`
+   * - 11
+     - 6f91cf4, 8ce48fb, 9eb081e
+     - make signoff with 78 spare groups: the ECO at 6f91cf4 stopped (a
+       bounded route with 4 markers, a whole-die route stuck at 1,402),
+       at 8ce48fb 114 delay cells routed in two bounded attempts; SIGNOFF
+       FAIL on slew at FF on one net (331.1 ps, 328.7 with SLVT at
+       9eb081e), every other check and every project check passing
+     - +1.2 (sign-off)
+     - 0
+     - +8.5 at FF (sign-off)
+     - 0
+     - 0 router markers after the second bounded attempt; deck: none
+       beyond the stock rules
+     - 7,712 (1,014 spare cells among them)
+     - `11_release.rst`

@@ -23,6 +23,20 @@ in [runs/](runs/README.rst).
 
 ## Status
 
+**Release 1.1 is not made yet.** Its RTL (reserved `CTRL` bits 7:3, the
+revision and version from tie-cell pairs, a kept AND on each slot's
+allocation condition) and its flow (78 spare groups of 13 cells, 1,014
+cells counted apart from the planned size, placed after global placement
+and checked by `make check-spares`) are on main. Run 11 built them
+([runs/11_release.rst](runs/11_release.rst)): every project check passed
+on its final netlist and layout, and the sign-off run passed every check
+but `electrical`, where one placement buffer's net of 124 loads reads
+331.1 ps of slew at FF against the kit's 320 ps (314.4 ps at SS). Commit
+9eb081e swaps such drivers to SLVT after the ECO, which took the net only
+to 328.7 ps, so that run too ends in `SIGNOFF FAIL` on that net alone.
+Setup there is +1.2 ps at SS (run 10: +16.0) and hold +8.5 ps at FF. The
+figures below stay run 08's and run 10's.
+
 **Release 1.0 is commit 75dfaca.** Run 08 was one `make
 signoff` from an empty build folder at that commit, with every thread count
 pinned, and took 3 h 57 min: `SIGNOFF PASS` (28 checks, `signoff/pending`
@@ -53,6 +67,11 @@ route, `make final` at c349cab gave run 08's ECO and final databases and
 final DEF to the byte, so run 08's figures stand for it. Commit f9f7f8f then raised the ECO's hold margin from 5 to 12 ps, and
 `make signoff` at it gives run 10's layout, not run 08's. The constraints,
 RTL, sign-off configuration and the other stages are those of 75dfaca.
+Commit 6f91cf4 then changed the RTL and the placement for release 1.1,
+8ce48fb the ECO's route (a bounded route that leaves markers runs again
+with the held nets that they name) and 9eb081e added the slew stage after
+the ECO, so `make signoff` at main gives run 11's layout, which is not
+signed off.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -104,9 +123,24 @@ that the edit touched, with every other wire held and shown unchanged, which
 finished in one attempt (run 09: a trial at a 12 ps hold margin on run 08's
 routed database; run 10: the same in one `make signoff` from an empty build
 folder at f9f7f8f, `SIGNOFF PASS` with every project check passing); the
-integration notes; CI.
+integration notes; CI. For release 1.1: the RTL hooks with their bench
+checks, model, coverage and mutants; the spare groups in the flow, with
+`make check-spares` on the placed database in CI and on the final one in
+`make signoff`, and its failing case; the slack report through the
+allocation gates (80.7 ps at SS in run 11); the scan description's spare
+flops; the ECO's second bounded attempt, which cleared run 11's markers;
+the views check's handling of nets without load; the documents.
 
-Open: nothing beyond the weaknesses below.
+Open:
+
+- Release 1.1. Run 11's layout misses the slew limit at FF on one net
+  (above). The net needs a repair that splits it or a margin at the
+  global-route repair that covers FF, then one `make signoff` from an empty
+  build folder, the release run and the views on that layout.
+- Release 1.1's pins are placed by its own placement, on the same edges,
+  layers and order as 1.0's but not at 1.0's positions, which the plan
+  keeps. Holding them at 1.0's positions needs the pins placed from a
+  committed list, which the flow does not yet do.
 
 Listed weaknesses:
 
@@ -138,8 +172,13 @@ Listed weaknesses:
   in the router while writing its access points back; which stored entry
   trips it was not found (runs/09_eco_route.rst). Run 10's took 24.4 min
   of detailed route for 686 nets.
-- A bounded route that leaves markers falls back to the whole-die route,
-  about 40 minutes a pass, which keeps the scripted retry on DRT-1231. The
+- A bounded route that leaves markers runs again, up to three attempts,
+  with the held nets that the markers name routed too (run 11: 4 markers
+  between a new wire and a held one, cleared by the second attempt in
+  16.2 min). After that it falls back to the whole-die route, which keeps
+  the scripted retry on DRT-1231. In run 11 at 6f91cf4 that fallback left
+  1,402 markers after each of its first two passes, 18 minutes each, and
+  was stopped: it is not a working fallback. The
   cause of DRT-1231 lies inside the router (runs/06_route.rst): a wire that
   the route stage split on a gcell line over a pin leaves an end on the pin
   in a box without the pin's access point. The bounded route holds every
@@ -165,9 +204,19 @@ Listed weaknesses:
 - CI took 23.5 minutes at the landing of release 1.0's records and 31.7 on
   a trial from a clean clone at af280ad with an empty home (passed), and
   30.3 at f9f7f8f beside run 10 at the lowest priority (passed), over
-  the 20 aimed at: placement alone takes 14 to 20 minutes on its 8 threads.
+  the 20 aimed at: placement alone took 14 to 20 minutes on its 8 threads.
+  On the machine of run 11 placement takes about 8 minutes; a trial at
+  6f91cf4 beside run 11 stopped after 12 minutes on the floorplan check's
+  failing case, since fixed, and no clean trial has been timed since.
 - No ATPG tool is installed on this machine, so stuck-at coverage is not
   measured.
+- The keep attribute on the synchronizer registers, which holds the
+  reserved bits' flops, leaves twelve inverters that synthesis put on
+  inverted flop outputs to drive the kept register names; they drive
+  nothing (run 11).
+- The ECO's and the slew stage's slew repair only swaps a driver's Vt,
+  which cannot help a net whose slew is the wire's (run 11: 331.1 to
+  328.7 ps at FF).
 
 ## RTL freeze
 
@@ -195,7 +244,7 @@ release moves them in metal. Release 1.1 reads `ID` 0x4D425011 and
 `IDCODE` 0x2BD00A1F. Each slot's allocation condition passes through a
 kept 2-input AND whose other input is tied high, so that release 1.2 can
 disable allocation through it. The function is 1.0's apart from the
-revision fields and the reserved bits, and the outline, pins and
+revision fields and the reserved bits, and the outline, pin list and
 constraints are as frozen (*Specification of mandevilla-bpu*, Spare cells
 and changes in metal).
 
