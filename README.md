@@ -216,7 +216,8 @@ Listed weaknesses:
   nothing (run 11).
 - The ECO's and the slew stage's slew repair only swaps a driver's Vt,
   which cannot help a net whose slew is the wire's (run 11: 331.1 to
-  328.7 ps at FF).
+  328.7 ps at FF). `flow/slew.tcl` repeats the ECO's reading of the slew
+  report rather than sharing it.
 
 ## RTL freeze
 
