@@ -201,13 +201,10 @@ Listed weaknesses:
   meet a receiver that frees nothing in between (the interface states this).
 - The bench has twelve runs, the sign-off tool's most; a new case must share
   a run.
-- CI took 23.5 minutes at the landing of release 1.0's records and 31.7 on
-  a trial from a clean clone at af280ad with an empty home (passed), and
-  30.3 at f9f7f8f beside run 10 at the lowest priority (passed), over
-  the 20 aimed at: placement alone took 14 to 20 minutes on its 8 threads.
-  On the machine of run 11 placement takes about 8 minutes; a trial at
-  6f91cf4 beside run 11 stopped after 12 minutes on the floorplan check's
-  failing case, since fixed, and no clean trial has been timed since.
+- CI took 23.5 to 31.7 minutes on the machines of runs 08 to 10, over the
+  20 aimed at. On the machine of run 11, a trial of `.ci/run` from a clean
+  clone at df652af with an empty home passed in 11.7 minutes, alone on the
+  machine; placement there takes about 8 minutes of it.
 - No ATPG tool is installed on this machine, so stuck-at coverage is not
   measured.
 - The keep attribute on the synchronizer registers, which holds the
