@@ -300,7 +300,8 @@ Not run
   stages up to detailed route ran at 6f91cf4, the ECO at 8ce48fb and the
   slew stage at 9eb081e, each commit leaving the earlier stages' inputs as
   they were.
-- A CI trial from a clean clone at the last commit. At 6f91cf4 one stopped
-  after 12 minutes in ``make test-check-floorplan`` (its failing case moved
-  a spare cell, which is fixed); with that fixed, ``.ci/run`` passed in the
-  same clone on its cached build.
+
+A CI trial at 6f91cf4 stopped after 12 minutes in ``make
+test-check-floorplan``, whose failing case moved a spare cell (fixed in
+d0a681e). After the run, ``.ci/run`` from a clean clone at df652af with an
+empty home passed in 11.7 minutes, alone on the machine.
