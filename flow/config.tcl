@@ -167,8 +167,20 @@ set cts(hold_cells) {*/HB*xp67_ASAP7_75t_L}
 # stage has little or nothing left to close.
 set global_routing(layer_adjustment) {M2 0.55 M3 0.45 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
 set global_routing(congestion_iterations) 30
-set global_routing(setup_margin) 15
+# Run 11's worst setup slack, at return-stack clock-gate enables, read
+# +27.7 ps here, +15.5 ps as routed and +1.2 ps at sign-off: the ECO's
+# bounded route had routed again 1,449 nets beside its 114 delay cells, two
+# nets of that path among them, which came back longer, and the top clock
+# net beside them gained load.
+# The setup margin is the clock tree's 30 ps, so that routing and the ECO's
+# detours both fit in it.
+# The same route took a placement buffer's 124-load net from under the
+# 320 ps limit at both corners as routed to 331.1 ps at FF, where the
+# loads' pins are about a fifth larger than at SS. Repair here leaves every
+# net this share (percent) under its slew limit, about 32 ps, for that step.
+set global_routing(setup_margin) 30
 set global_routing(hold_margin) 12
+set global_routing(slew_margin) 10
 
 # Detailed route: most of the flow's time (2 h 27 min on 8 threads, 20.8 GB
 # in run 04), so it takes 12 threads of the 15 cores

@@ -30,7 +30,7 @@ report_stage_timing $build/reports/grt_timing_before_repair.txt
 # Repair in func mode, as after the clock tree
 set step [clock milliseconds]
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $global_routing(slew_margin)
 repair_timing -setup -setup_margin $global_routing(setup_margin) -repair_tns 100
 unset_dont_use [get_lib_cells $cts(hold_cells)]
 repair_timing -hold -hold_margin $global_routing(hold_margin)
