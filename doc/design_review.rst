@@ -222,9 +222,9 @@ last column says whether the covering test or run is in place.
      - Release 1.1's run record gives the setup slack through the
        allocation gates at SS; release 1.2's timing of the patched paths in
        every mode.
-     - run 11: +80.7 and +168.9 ps at SS through the two gates on its
-       final layout; that layout is not signed off (slew at FF), so release
-       1.1 stays open
+     - release 1.1 (run 12, ebf11fe, SIGNOFF PASS): +75.5 and +175.6 ps
+       at SS through the two gates on the final layout (run 11: +80.7 and
+       +168.9 ps); release 1.2's part open
    * - R3-3
      - high
      - The ECO stage replaces each touched net's whole wire and routes it on
@@ -251,9 +251,10 @@ last column says whether the covering test or run is in place.
        spare flop ends a chain. RTL change for release 1.1.
      - Sign-off ``crossings`` and shift timing; the scan description and
        ``make check-spares``, which finds no spare flop at a chain's end.
-     - run 11: ``crossings`` and ``slack`` in shift passed, the scan
-       description names 156 spare flops, none at a chain's end, and
-       ``make check-spares`` passed on the final database
+     - in place for release 1.1 (run 12, ebf11fe): ``crossings`` and
+       ``slack`` in shift passed, the scan description names 156 spare
+       flops, none at a chain's end, and ``make check-spares`` passed on
+       the final database
    * - R3-5
      - medium
      - Tiles of 20 um leave a corner 20 um from its group, and the macro
@@ -267,6 +268,7 @@ last column says whether the covering test or run is in place.
      - ``make check-spares`` on the placed and the final database, and
        ``make test-check-spares``, with one channel group removed, which
        must fail.
-     - run 11: every cell within 20 um of each function (worst 18.98 um
-       placed), on the placed and the final database; the failing case
-       fails as it should in CI
+     - in place for release 1.1 (run 12, ebf11fe): every cell within
+       20 um of each function on the final database (worst 19.36 um;
+       18.98 um placed in run 11, whose placement run 12 repeats); the
+       failing case fails as it should in CI

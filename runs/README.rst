@@ -150,3 +150,16 @@ of setup uncertainty; placement timing uses ideal clocks and estimated wires.
        beyond the stock rules
      - 7,712 (1,014 spare cells among them)
      - `11_release.rst`
+   * - 12
+     - ebf11fe (release 1.1)
+     - one make signoff from an empty build folder with the global-route
+       repair's slew margin (10%) and 30 ps setup margin: 121 delay cells
+       routed in one bounded attempt; SIGNOFF PASS, every project check
+       passing, 1 h 56 min
+     - +16.3 (sign-off)
+     - 0
+     - +7.8 at FF (sign-off)
+     - 0
+     - 0 router markers in one attempt; deck: none beyond the stock rules
+     - 7,715 (1,014 spare cells among them)
+     - `12_release.rst`

@@ -2,17 +2,17 @@ name,figure,value
 bpu,bench_blocks_per_kcycle,1000
 bpu,bench_workload_end_ns,3212
 bpu,bench_workload_start_ns,988
-bpu,cell_area_um2,7540.91
+bpu,cell_area_um2,7715.07
 bpu,core_area_um2,23006.9
 bpu,die_area_um2,23685
-bpu,excepted_endpoints,43123
+bpu,excepted_endpoints,43238
 bpu,exceptions,14
-bpu,hold_slack_ns,0.011042
+bpu,hold_slack_ns,0.007816
 bpu,max_delays_ns,1.111
 bpu,multicycles,3
 bpu,period_ns,1.111
-bpu,power_mw,77.0617
-bpu,setup_slack_ns,0.016002
-bpu,synth_cells,41640
-bpu,timed_endpoints,90663
-bpu,wire_length_um,412793
+bpu,power_mw,77.5677
+bpu,setup_slack_ns,0.01633
+bpu,synth_cells,41681
+bpu,timed_endpoints,91407
+bpu,wire_length_um,421994

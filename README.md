@@ -7,13 +7,13 @@ table in 14 SRAM macros, and it accepts one resolved block from the back end.
 It is one flat hard block, `bpu`, in ASAP7 at 900 MHz (SS, 0.63 V, 100 C),
 with full scan and memory BIST behind an IEEE 1149.1 TAP.
 
-![bpu, release 1.0: macros, standard cells by unit and signal pins](runs/07_units.png)
+![bpu, release 1.1: macros, standard cells by unit, spare groups and signal pins](runs/12_units.png)
 
-The picture is drawn by `flow/image_units.py` from run 07e's final database,
-which run 08, the release run, gave again to the byte. Cells that synthesis
+The picture is drawn by `flow/image_units.py` from run 12's final database,
+release 1.1's layout. The 78 spare groups are magenta. Cells that synthesis
 left without a unit name take the unit of the nearest named cells through
-their nets. The routed layout with M2 to M9 is
-[runs/07_route.png](runs/07_route.png).
+their nets. Release 1.0's picture is [runs/07_units.png](runs/07_units.png)
+and its routed layout with M2 to M9 is [runs/07_route.png](runs/07_route.png).
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the review findings in
@@ -23,83 +23,76 @@ in [runs/](runs/README.rst).
 
 ## Status
 
-**Release 1.1 is not made yet.** Its RTL (reserved `CTRL` bits 7:3, the
-revision and version from tie-cell pairs, a kept AND on each slot's
-allocation condition) and its flow (78 spare groups of 13 cells, 1,014
-cells counted apart from the planned size, placed after global placement
-and checked by `make check-spares`) are on main. Run 11 built them
-([runs/11_release.rst](runs/11_release.rst)): every project check passed
-on its final netlist and layout, and the sign-off run passed every check
-but `electrical`, where one placement buffer's net of 124 loads reads
-331.1 ps of slew at FF against the kit's 320 ps (314.4 ps at SS). Commit
-9eb081e swaps such drivers to SLVT after the ECO, which took the net only
-to 328.7 ps, so that run too ends in `SIGNOFF FAIL` on that net alone.
-Setup there is +1.2 ps at SS (run 10: +16.0) and hold +8.5 ps at FF. The
-figures below stay run 08's and run 10's.
+**Release 1.1 is commit ebf11fe.** Run 12 was one `make signoff` from an
+empty build folder at that commit, with every thread count pinned, in
+1 h 56 min: `SIGNOFF PASS` (28 checks, `signoff/pending` empty), and every
+project check passed on its final netlist and layout: the four-state runs
+with every macro row, the clock report, the floorplan, the feed points, the
+spare reach, the scan shift and the BIST naming macros 7 and 12
+([runs/12_release.rst](runs/12_release.rst), figures in
+[runs/signoff.csv](runs/signoff.csv)). On that build `signoff run
+signoff/bpu.toml --release` passed (29 checks, `record` among them), and
+`make views` with `make views-check` passed in all four modes; `make
+check-pin-table` passes at the release commit. Release 1.1 adds to
+1.0 the reserved `CTRL` bits 7:3, the revision and version from tie-cell
+pairs (`ID` 0x4D425011, `IDCODE` 0x2BD00A1F), a kept AND on each slot's
+allocation condition (+75.5 and +175.6 ps of setup at SS through them) and
+78 spare groups of 13 cells, 1,014 cells counted apart from the planned
+size, every standard cell within 20 um of each spare function. The figures
+in this README are run 12's unless a row names another source.
 
-**Release 1.0 is commit 75dfaca.** Run 08 was one `make
-signoff` from an empty build folder at that commit, with every thread count
-pinned, and took 3 h 57 min: `SIGNOFF PASS` (28 checks, `signoff/pending`
-empty), and every project check passed on its final netlist and layout. On
-that build `signoff run signoff/bpu.toml --release` passed (29 checks,
-`record` among them), and `make views` with `make views-check` passed in all
-four modes ([runs/08_release.rst](runs/08_release.rst), figures in
-[runs/signoff.csv](runs/signoff.csv)). Its layout is run 07e's to the byte.
-The figures in this README are run 08's unless a row names another source.
+Run 12's flow is run 11's (below) with the global-route repair working to a
+10% slew margin and a 30 ps setup margin: in run 11 the ECO's bounded route,
+which routes again the nets beside its new cells, took one 124-load net
+from under the slew limit to 331.1 ps at FF and the worst setup slack from
++15.5 ps as routed to +1.2 ps. Run 12's worst slew is 295.2 ps.
 
-**The newest signed-off run is run 10, at commit f9f7f8f**, one `make
-signoff` from an empty build folder with every thread count pinned, in
-4 h 06 min: `SIGNOFF PASS` (28 checks, `signoff/pending` empty), every
-project check passing, and an ECO at a 12 ps hold margin whose 34 delay
-cells were routed in one bounded attempt with no marker while all 44,808
-other nets kept their wires ([runs/10_signoff.rst](runs/10_signoff.rst)).
-It moved hold at FF from +7.0 to +11.0 ps and setup at SS from +18.9 to
-+16.0 ps; `runs/signoff.csv` carries its figures. Release 1.0 stays run
-08's layout; no release run or views were made of run 10's, and `make
-check-pin-table` finds the integration notes' pin table equal to its layout.
+**Release 1.0 is commit 75dfaca**, run 08's layout (run 07e's to the byte):
+one `make signoff` from an empty build folder at that commit gave `SIGNOFF
+PASS`, and its release run and views passed
+([runs/08_release.rst](runs/08_release.rst)). Release 1.0 stays buildable
+at its own commit. Run 10 (f9f7f8f) signed off 1.0's RTL with the ECO's
+12 ps hold margin ([runs/10_signoff.rst](runs/10_signoff.rst)). Run 11
+(6f91cf4 to 9eb081e) built release 1.1's RTL and spares, and failed
+`electrical` on one net at FF ([runs/11_release.rst](runs/11_release.rst)).
 
-Since the release, commit e9cfb9d changed the step that writes the Liberty
-models (their `trst_n` recovery arc, below), and the documents took run 08's
-figures. Commit c349cab changed the ECO stage, an input of `make signoff`:
-its route now routes only the nets that the edit touched, with every other
-wire held (run 09, below). On copies of run 08's databases up to detailed
-route, `make final` at c349cab gave run 08's ECO and final databases and
-final DEF to the byte, so run 08's figures stand for it. Commit f9f7f8f then raised the ECO's hold margin from 5 to 12 ps, and
-`make signoff` at it gives run 10's layout, not run 08's. The constraints,
-RTL, sign-off configuration and the other stages are those of 75dfaca.
-Commit 6f91cf4 then changed the RTL and the placement for release 1.1,
-8ce48fb the ECO's route (a bounded route that leaves markers runs again
-with the held nets that they name) and 9eb081e added the slew stage after
-the ECO, so `make signoff` at main gives run 11's layout, which is not
-signed off.
+Since release 1.0, commit e9cfb9d changed the step that writes the Liberty
+models (their `trst_n` recovery arc, below), c349cab bounded the ECO's
+route to the nets that the edit touched, f9f7f8f raised the ECO's hold
+margin to 12 ps, 6f91cf4 changed the RTL and the placement for release
+1.1, 8ce48fb lets a bounded route that leaves markers run again with the
+held nets that they name, 9eb081e added the slew stage after the ECO, and
+ebf11fe set the global-route margins. The commits after ebf11fe change no
+input of `make signoff`.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1111 ps | met in every mode at every corner; func +18.9 ps at SS, to a return-stack clock-gate enable | sign-off `slack` |
-| hold, 8 ps uncertainty | met at every corner | +7.0 ps at FF, +17.6 at TT, +19.4 at SS in every mode, with no ECO cell | sign-off `slack` |
+| core clock, SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1111 ps | met in every mode at every corner; func +16.3 ps at SS, to a return-stack clock-gate enable | sign-off `slack` |
+| hold, 8 ps uncertainty | met at every corner | +7.8 ps at FF, +17.9 at TT, +30.4 at SS in every mode, after the ECO's 121 delay cells | sign-off `slack` |
 | throughput in the sustained workload | at least 990 blocks per 1000 cycles | 1000 | bench `test=workload` in the sign-off run |
 | back-end redirect to fetch address | at most 4 cycles | 3, 4 after one collision | bench assertion, `test=redirects` |
 | table redirect to fetch address | at most 6 cycles after its block | 5, 6 after one collision | bench assertion, `test=redirects` |
 | next-fetch loop | one cycle | one cycle | bench |
-| outline | 1.6 : 1 at 53% starting utilization | core 191.92 x 119.88 um, 1.601; die 194.08 x 122.04 um (23,685 um2); 52.85% at the floorplan | `scripts/check_floorplan.tcl`, sign-off `goals` |
-| SLVT share | at most 28% of cells | 523 of 44,430 (1.2%), one of them the ECO's slew repair | `scripts/check_floorplan.tcl` |
-| macro clocks ahead of their launching registers | about 60 ps | 43.5 to 78.2 ps at SS and 28.9 to 57.1 ps at FF as routed | `scripts/clock_report.tcl` |
-| scan chains | 16, none over 2% longer than the shortest | 16 of 664 to 665 flops (0.15%), two lockup latches | `scripts/scan_shift.sh` |
-| cells | about 50,000 planned, corrected to 45,000 | 44,430 placed without taps and fill, 1,521 of them delay cells; the sign-off tool counts 36,481 logic cells | `scripts/check_floorplan.tcl`, sign-off `size` |
-| routing | M1 to M7 signal with no overflow, M8 and M9 power | M2 to M7, no overflow at global route; no router marker after route; 412.5 mm of wire | run 08 record, sign-off `routing` |
-| slew and capacitance | the kit's limits | within them at every corner: worst slew 310.2 ps at SS, 307.5 at FF; worst load 22.85 of 23.04 fF. The ECO's SLVT buffer took one net from 320.2 to 303.7 ps | sign-off `electrical`, ECO log |
+| outline | 1.6 : 1 at 53% starting utilization | core 191.92 x 119.88 um, 1.601; die 194.08 x 122.04 um (23,685 um2); 52.91% at the floorplan | `scripts/check_floorplan.tcl`, sign-off `goals` |
+| SLVT share | at most 28% of cells | 370 of 45,691 (0.8%) | `scripts/check_floorplan.tcl` |
+| macro clocks ahead of their launching registers | about 60 ps | 49.0 to 75.9 ps at SS and 33.3 to 55.6 ps at FF as routed | `scripts/clock_report.tcl` |
+| scan chains | 16, none over 2% longer than the shortest | 16 of 674 to 675 flops (0.15%), two lockup latches; 156 spare flops on them, none at a chain's end | `scripts/scan_shift.sh`, `make check-spares` |
+| spare cells | a group of each function within about 20 um of every cell | 78 groups (71 on 18 um tiles, one in each of the 7 bank channels), 1,014 cells; every cell within 20 um of each function, worst 19.36 um | `make check-spares` |
+| cells | about 50,000 planned, corrected to 45,000 | 45,691 placed without taps and fill: 44,677 and 1,014 spare cells counted apart, 1,678 delay cells among the 44,677; the sign-off tool counts 36,459 logic cells | `scripts/check_floorplan.tcl`, sign-off `size` |
+| routing | M1 to M7 signal with no overflow, M8 and M9 power | M2 to M7, no overflow at global route; no router marker after route or after the ECO; 422.0 mm of wire | run 12 record, sign-off `routing` |
+| slew and capacitance | the kit's limits | within them at every corner: worst slew 295.2 ps at SS and FF; worst load 17.65 of 23.04 fF | sign-off `electrical` |
 | DRC | clean | no marker beyond the rules that stock blocks break | sign-off `drc` |
 | LVS | clean | pass (the kit has no LVS deck: the tool traces metal and vias to the cells' pins) | sign-off `lvs` |
-| static IR drop | 2.4% per rail at the workload | 1.33% VDD (9.3 mV), 1.69% VSS (11.9 mV) at 77.1 mW | sign-off `ir` |
+| static IR drop | 2.4% per rail at the workload | 1.31% VDD (9.2 mV), 1.78% VSS (12.5 mV) at 77.6 mW | sign-off `ir` |
 | equivalence, RTL to layout | proved | pass | sign-off `equiv`, `rtl` |
 | constraints | every path constrained, exceptions and clocks sound | pass (`sdc`, `constrained`, `exceptions`, `clocks`) | sign-off |
-| power at the workload | | 77.1 mW at TT, 56.9 of it in the macros (Liberty and the specification's 1.5 mW each) | sign-off `power` |
-| line and branch coverage | 90% | pass | sign-off `coverage` |
-| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 in control | sign-off `mutants` (`--only mutants`), commit 5a4ae9d |
+| power at the workload | | 77.6 mW at TT, 56.9 of it in the macros (Liberty and the specification's 1.5 mW each) | sign-off `power` |
+| line and branch coverage | 90% | 99.7% of lines, 97.5% of branches | sign-off `coverage` |
+| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 in control | sign-off `mutants` |
 | scan shift on the final netlist | every chain intact | 16 chains, every pattern intact, pass | `scripts/scan_shift.sh` |
 | memory BIST on the final netlist | passes, and names a faulty macro | passes; a stuck bit in macro 7 or 12 sets that macro's flag alone | `scripts/bist_netlist.sh` |
 | four-state check on the final netlist | no control output unknown after reset | pass from unknown, random and all-ones macro contents | `scripts/xcheck.sh netlist` |
-| clock insertion and skew (registers) | port registers within the tool's port-skew rule | `clk` 285.4 ps mean, 38.8 ps skew at SS (26.5 at FF); `ring_clk` 11.5 ps, `tck` 22.1 ps; port registers of `clk` within 13.5 ps of their mean | `scripts/clock_report.tcl`, sign-off `clocks` |
+| clock insertion and skew (registers) | port registers within the tool's port-skew rule | `clk` 291.2 ps mean, 32.6 ps skew at SS (24.0 at FF); `ring_clk` 7.6 ps, `tck` 23.3 ps; port skew 10.2 ps | `scripts/clock_report.tcl`, sign-off `clocks` |
 
 Closed: the specification, interface and review table (with R2-5); the RTL
 of every unit at full size, frozen and changed once for R2-5; the reference
@@ -123,20 +116,19 @@ that the edit touched, with every other wire held and shown unchanged, which
 finished in one attempt (run 09: a trial at a 12 ps hold margin on run 08's
 routed database; run 10: the same in one `make signoff` from an empty build
 folder at f9f7f8f, `SIGNOFF PASS` with every project check passing); the
-integration notes; CI. For release 1.1: the RTL hooks with their bench
-checks, model, coverage and mutants; the spare groups in the flow, with
-`make check-spares` on the placed database in CI and on the final one in
-`make signoff`, and its failing case; the slack report through the
-allocation gates (80.7 ps at SS in run 11); the scan description's spare
-flops; the ECO's second bounded attempt, which cleared run 11's markers;
-the views check's handling of nets without load; the documents.
+integration notes; CI. Release 1.1 (run 12 at ebf11fe, its release run
+and its views): the RTL hooks with their bench checks, model, coverage and
+mutants; the spare groups in the flow, with `make check-spares` on the
+placed database in CI and on the final one in `make signoff`, and its
+failing case; the slack report through the allocation gates (+75.5 ps at
+SS); the scan description's spare flops; the ECO's second bounded attempt,
+which cleared run 11's markers; the views check's handling of nets without
+load; the global-route repair's slew and setup margins, which took run
+11's slew miss away; the documents.
 
 Open:
 
-- Release 1.1. Run 11's layout misses the slew limit at FF on one net
-  (above). The net needs a repair that splits it or a margin at the
-  global-route repair that covers FF, then one `make signoff` from an empty
-  build folder, the release run and the views on that layout.
+- Release 1.2, the change in metal alone on release 1.1, is not started.
 - Release 1.1's pins are placed by its own placement, on the same edges,
   layers and order as 1.0's but not at 1.0's positions, which the plan
   keeps. Holding them at 1.0's positions needs the pins placed from a
@@ -150,20 +142,19 @@ Listed weaknesses:
   pessimistic, so `make views-check` passes, but a chip that times `bpu` by
   them sees a miss at `trst_n`. The model step since commit e9cfb9d takes the
   multicycle path's period off those checks, measured per arc on the flat
-  design: on run 08's layout the models then read +9,747.3 ps at SS and +9,830.7 ps at FF against flat +9,749.5 and +9,831.8 ps, and `make
-  views-check` passes in all four modes (doc/integration.rst, Views).
-- The integration notes at the release commit give run 05's pin positions,
-  clock insertion and drop figures, which differ from run 08's (the flow
-  places the pins). Those after it give run 08's, and `make check-pin-table` finds the
-  pin table equal to run 08's layout. The LEF that `make views` writes from
-  the layout, which `make views-check` holds to it, was right at the
-  release.
-- The global-route repair works to the 320 ps slew limit itself on
-  global-route parasitics, so a long net can come out of detailed routing
-  just over it (run 07: one net at 320.2 ps). The ECO gives the drivers of
-  pins within 5 ps of the limit the SLVT variant of their cell, which has
-  the same footprint and pins, so nothing is routed again; a margin at global
-  route would change the layout that run 07 fixed, and has not been run.
+  design: on run 08's layout the models then read +9,747.3 ps at SS and
+  +9,830.7 ps at FF against flat +9,749.5 and +9,831.8 ps, and release
+  1.1's (run 12) +9,757.6 and +9,832.1 ps against +9,759.5 and +9,833.1
+  ps; `make views-check` passes in all four modes (doc/integration.rst,
+  Views).
+- The integration notes at release 1.0's commit give run 05's pin
+  positions, clock insertion and drop figures, which differ from run 08's
+  (the flow places the pins). The LEF that `make views` writes from the
+  layout, which `make views-check` holds to it, was right at that release.
+  At release 1.1's commit the pin table is run 11's, equal to run 12's
+  layout (`make check-pin-table` passes on it), but the clock insertion and
+  drop figures there are still run 08's; the commits after it give run
+  12's.
 - The ECO's bounded route still takes about half an hour however small the
   edit (run 09: 31.5 minutes for 686 nets): the router's first pass builds a
   worker for every box of the die, and pin access is computed for every
@@ -171,7 +162,8 @@ Listed weaknesses:
   bounded route with the catalog in place stopped with a segmentation fault
   in the router while writing its access points back; which stored entry
   trips it was not found (runs/09_eco_route.rst). Run 10's took 24.4 min
-  of detailed route for 686 nets.
+  of detailed route for 686 nets, and run 12's 15.8 min for 1,792 nets on
+  a faster machine.
 - A bounded route that leaves markers runs again, up to three attempts,
   with the held nets that the markers name routed too (run 11: 4 markers
   between a new wire and a held one, cleared by the second attempt in
@@ -189,9 +181,12 @@ Listed weaknesses:
   Tcl interface returns none; `make check-eco-wires` holds them to the DEF
   writer on run 08's routed database, but the segments and vias come from
   ODB's own path iterator, against which the special wires are checked.
-- Setup at SS is +18.9 ps after route (run 08; +16.0 ps after run 10's
-  hold ECO), to a clock-gate enable in the return stacks, and was +3.6 ps on global-route parasitics: the least margin of any
-  run so far.
+- Setup at SS is small: +16.3 ps at sign-off in release 1.1 (run 12), to
+  a clock-gate enable in the return stacks. The ECO's bounded route routes
+  again the nets beside its delay cells (1,528 in run 12), and those come
+  back longer: it took 6.1 ps from the worst path in run 12 and 14.3 ps in
+  run 11. The global-route setup margin of 30 ps covers that step; the ECO
+  does not time its own route.
 - One control mutant survives: `last_op` stuck at 1 where it steers the
   BIST's next state (`rtl/bpu_mbist.v` line 119). The sign-off tool did not
   decide it within its time; `make prove-mutants` proves with SymbiYosys that
@@ -210,11 +205,13 @@ Listed weaknesses:
 - The keep attribute on the synchronizer registers, which holds the
   reserved bits' flops, leaves twelve inverters that synthesis put on
   inverted flop outputs to drive the kept register names; they drive
-  nothing (run 11).
-- The ECO's and the slew stage's slew repair only swaps a driver's Vt,
-  which cannot help a net whose slew is the wire's (run 11: 331.1 to
-  328.7 ps at FF). `flow/slew.tcl` repeats the ECO's reading of the slew
-  report rather than sharing it.
+  nothing (runs 11 and 12).
+- After routing, the ECO's and the slew stage's slew repair only swaps a
+  driver's Vt, which cannot help a net whose slew is the wire's (run 11:
+  331.1 to 328.7 ps at FF). Since ebf11fe the global-route repair leaves
+  10% of the limit for that step instead (run 12: worst 295.2 ps, nothing
+  for the slew stage to swap). `flow/slew.tcl` repeats the ECO's reading
+  of the slew report rather than sharing it.
 
 ## RTL freeze
 
@@ -280,12 +277,12 @@ check with its failing case.
 (recording its figures in `runs/signoff.csv`), then the project's own checks
 on the final netlist and layout: the four-state checks, the clock report, the
 floorplan check, the feed-point check, the scan shift and the memory BIST.
-The sign-off run and the project's checks run side by side. Run 08 took
-3 h 57 min from an empty build folder: 3 h 12 min to GDS, 2 h 21 min of it
-in detailed route on 12 threads, and 45 min for the sign-off run (run 07,
-beside other work: 4 h 54 min). The feed points in `signoff/bpu.toml` are
+The sign-off run and the project's checks run side by side. Run 12 took
+1 h 56 min from an empty build folder: 1 h 36 min to GDS, 53.5 min of it in
+detailed route on 12 threads, and 20.3 min for the sign-off run. The same
+steps took run 08 3 h 57 min on a slower machine. The feed points in `signoff/bpu.toml` are
 written by `scripts/bump_sources.tcl` from the floorplan.
 
 The release run is `signoff run signoff/bpu.toml --release` on the build of
-`make signoff`, then `make views` and `make views-check`; on run 08 they ran
-beside its sign-off run.
+`make signoff`, then `make views` and `make views-check`; on runs 08 and 12
+they ran beside its sign-off run.
