@@ -22,7 +22,7 @@ ci-bench:
 	$(SIGNOFF) -j 5 --only lock,design,bench,mutants --out build/signoff/ci-bench
 
 ci-rtl:
-	$(MAKE) prove-mutants prove-tap-release xcheck test-xcheck
+	$(MAKE) prove-mutants prove-tap-release xcheck test-xcheck eco-bench test-eco-src test-eco-bench
 
 ci-flow:
 	$(MAKE) place
@@ -224,3 +224,42 @@ test-views-check:
 
 test-views-lef:
 	scripts/views_check.sh lef-fault
+
+# Release 1.2's sources: a copy of release 1.1's RTL, bench, model and the
+# files that the sign-off tool reads, in build/eco/src, with the patches in
+# eco/ applied. A patch that does not apply exactly must fail the target and
+# leave no copy in its place.
+.PHONY: eco-src test-eco-src
+eco-src:
+	eco/apply.sh
+
+test-eco-src:
+	mkdir -p build/eco/tests
+	sed "s/^-  localparam \[7:0\]  REVISION  = 8'h11;/-  localparam [7:0]  REVISION  = 8'h10;/" eco/rtl.patch > build/eco/tests/stale.patch
+	! cmp -s eco/rtl.patch build/eco/tests/stale.patch
+	rm -rf build/eco/tests/src
+	! ECO_SRC=build/eco/tests/src ECO_RTL_PATCH=build/eco/tests/stale.patch eco/apply.sh > build/eco/tests/stale.log 2>&1
+	grep -q "FAILED" build/eco/tests/stale.log
+	test ! -e build/eco/tests/src
+	@echo "eco-src fails as it should on a patch that release 1.1's RTL does not match"
+
+# Design and bench checks of release 1.2 on the patched copy, run from its
+# root, since design.json names the RTL from there
+.PHONY: eco-bench
+eco-bench: eco-src
+	cd build/eco/src && signoff run eco/bpu_rtl.toml -j 4 --only design,bench --out $(CURDIR)/build/eco/signoff_rtl
+
+# The bench and model of release 1.2 on release 1.1's RTL must fail: the
+# allocation-disable case in one_bank, and the ID and IDCODE reads
+ECO_BENCH_FAULT = $(CURDIR)/build/eco/bench_fault
+.PHONY: test-eco-bench
+test-eco-bench:
+	rm -rf $(ECO_BENCH_FAULT)
+	mkdir -p $(ECO_BENCH_FAULT)/src
+	cp -r design.json rtl tb model signoff $(ECO_BENCH_FAULT)/src
+	cd $(ECO_BENCH_FAULT)/src && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/bench.patch
+	! (cd $(ECO_BENCH_FAULT)/src && signoff run signoff/bpu.toml -j 4 --only bench --out $(ECO_BENCH_FAULT)/signoff) > $(ECO_BENCH_FAULT)/bench.log 2>&1
+	grep -q "allocation case (CTRL bit 3 set, .*): T[1-6] row [0-9a-f]* reads" $(ECO_BENCH_FAULT)/signoff/bench/run.test=one_bank.log
+	grep -q "IDCODE 2bd00a1f .*, expected 3bd00a1f" $(ECO_BENCH_FAULT)/signoff/bench/run.test=tap_bist.log
+	grep -q "ring message [0-9a-f]*4d425011, expected [0-9a-f]*4d425012" $(ECO_BENCH_FAULT)/signoff/bench/run.test=ring.log
+	@echo "bench of release 1.2 fails as it should on release 1.1's RTL"

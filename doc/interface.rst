@@ -406,8 +406,8 @@ Collisions
      - the lookup sees the old entry and the next cycle sees the new one
    * - a ring write and the core's use of that register
      - the core sees the new value three to four core cycles later; blocks
-       predicted in between use the old value, and which block sees it first is
-       free
+       predicted and updates entering the update buffer in between use the
+       old value, and which block or update sees it first is free
    * - BIST started while predicting
      - no new block is started; after four cycles the BIST takes every macro.
        Updates are accepted and their table writes are dropped. Prediction
@@ -477,7 +477,7 @@ held in the stop when ``ring_rst_n`` falls is lost.
    * - 0
      - ``ID``
      - read
-     - ``0x4D42_5011`` in release 1.1
+     - ``0x4D42_5011`` in release 1.1, ``0x4D42_5012`` in release 1.2
      - bits 31:8 ``0x4D4250``, bits 7:0 the revision (Identification,
        below)
    * - 1
@@ -485,7 +485,8 @@ held in the stop when ``ring_rst_n`` falls is lost.
      - read/write
      - ``0x07``
      - bit 0 uBTB enable, bit 1 table override enable, bit 2 return-stack
-       enable, bits 7:3 reserved; bits 31:8 read 0
+       enable, bit 3 allocation disable from release 1.2 (reserved in
+       release 1.1), bits 7:4 reserved; bits 31:8 read 0
    * - 2
      - ``HOLD``
      - read/write
@@ -508,15 +509,23 @@ bit 1 clear the tables never redirect, and ``ftq_br_taken`` gives the uBTB's
 directions. With bit 2 clear a return is predicted to its stored
 target like any other jump, and not taken when that target is out of reach.
 
-``CTRL`` bits 7:3 are reserved. They reset to 0, hold what is written and
-read it back, and have no effect in release 1.1. Each reaches the core
-through its own synchronizer, like bits 2:0, so a ring write is seen by the
-core as the Collisions table states. Software should write them 0.
+With bit 3 set (release 1.2), an update whose provider was wrong allocates
+no table entry and decrements no useful counter in place of an allocation.
+Counters, useful steps and uBTB training go on as with the bit clear, and
+the table writes that they make are unchanged. An update's table entries
+are computed as it enters the update buffer, so an update already in the
+buffer when the bit changes is written as computed. For example, with
+``CTRL`` = ``0x0F`` a slot mispredicted by T2 steps T2's counter, and its
+useful bits when the alternate differed, but takes no entry in T3 to T6,
+where with ``CTRL`` = ``0x07`` it would take the lowest of them with useful
+0.
 
-Release 1.2 is planned to make bit 3 allocation disable. With the bit set,
-an update whose provider was wrong allocates no table entry and decrements
-no useful counter in place of an allocation. Counters, useful steps and
-uBTB training go on as with the bit clear.
+``CTRL`` bits 7:4 are reserved, and so is bit 3 in release 1.1. A reserved
+bit resets to 0, holds what is written and reads it back, and has no
+effect. Each bit reaches the core through its own synchronizer, like bits
+2:0, so a ring write is seen by the core as the Collisions table states.
+Software should write the reserved bits 0. A part of release 1.1 ignores
+bit 3, and the revision tells the two releases apart.
 
 Test access port
 ----------------
@@ -532,8 +541,9 @@ the falling edge of ``tck``, as do the update stages.
      - data register
    * - ``IDCODE``
      - ``0001``
-     - 32 bits, ``0x2BD0_0A1F`` in release 1.1, bits 31:28 the version
-       (Identification, below); selected after reset
+     - 32 bits, ``0x2BD0_0A1F`` in release 1.1 and ``0x3BD0_0A1F`` in
+       release 1.2, bits 31:28 the version (Identification, below); selected
+       after reset
    * - ``MBIST_CTRL``
      - ``1000``
      - 1 bit, start. A 0 to 1 change of the updated value starts one BIST run
@@ -576,7 +586,7 @@ the TAP ``IDCODE`` are the version. ``ID`` bits 31:8 are ``0x4D4250`` and
      - ``0x4D42_5011``
      - ``0x2``
      - ``0x2BD0_0A1F``
-   * - 1.2, planned
+   * - 1.2
      - ``0x12``
      - ``0x4D42_5012``
      - ``0x3``

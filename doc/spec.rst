@@ -218,7 +218,9 @@ the metadata and the ports:
 
 The allocation condition of each slot (provider wrong and *P* < 6) passes
 through a kept gate before it selects either the allocation or the
-decrement (Allocation gates, below).
+decrement (Allocation gates, below). From release 1.2, ``CTRL`` bit 3 set
+closes that gate in both slots, so an update whose provider was wrong neither
+allocates nor decrements, while the counter and useful steps above go on.
 
 Every change starts from the raw entries in the metadata, so updates never
 read the tables. Only the tables whose entry changes are written, and the
@@ -721,48 +723,86 @@ alone.
 Reserved configuration bits
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-``CTRL`` is 8 bits wide. Bits 7:3 are reserved. They are written and read
-like bits 2:0, reset to 0, and have no effect in release 1.1. Each has its
-ring flop (``u_ring.ctrl_q[7:3]``) and a two-flop synchronizer into the core
-in ``u_cfg_sync``, and these flops are kept through synthesis although the
-core reads nothing from them. A later function on one of the bits then
-needs no new crossing, and the crossing entries and the shift-mode hold
-exception that cover bits 2:0 already cover it.
+``CTRL`` is 8 bits wide. In release 1.1 bits 7:3 are reserved. Release 1.2
+makes bit 3 allocation disable and leaves bits 7:4 reserved. A reserved bit
+is written and read like bits 2:0, resets to 0 and has no effect. Each of
+bits 7:3 has its ring flop (``u_ring.ctrl_q[7:3]``) and a two-flop
+synchronizer into the core in ``u_cfg_sync``, and these flops are kept
+through synthesis although the core reads nothing from the reserved ones. A
+later function on one of the bits then needs no new crossing, and the
+crossing entries and the shift-mode hold exception that cover bits 2:0
+already cover it. Release 1.2's allocation disable uses bit 3 in this way.
 
 Allocation gates
 ^^^^^^^^^^^^^^^^
 
 Allocation policy is the part of a tagged predictor most likely to change
 after tape-out. In the update unit, each slot's allocation condition
-(provider wrong and *P* < 6) passes through a kept ``AND2x2_ASAP7_75t_L``
-whose other input is on a ``TIEHIx1_ASAP7_75t_L``. The gate's output takes
-the place of the condition in both the allocation and the useful decrement
-that stands in for it, so the function is unchanged in release 1.1. The
-gates are sized and timed in the base layers, because a spare gate 15 to
-20 um away would add about 40 to 60 ps to a full-cycle path that a change in
-metal cannot repair.
+(provider wrong and *P* < 6) drives input ``A`` of a kept
+``AND2x2_ASAP7_75t_L`` (``u_update.g_slot[s].u_alloc_gate``). The gate's
+output takes the place of the condition in both the allocation and the
+useful decrement that stands in for it. In release 1.1 input ``B`` is on the
+slot's ``TIEHIx1_ASAP7_75t_L`` (``u_alloc_tie``), so the function is 1.0's.
+In release 1.2 input ``B`` of both gates is the inverse of the synchronized
+``CTRL`` bit 3, so a set bit stops every allocation and every decrement that
+stands in for one. The gates are sized and timed in the base layers,
+because a spare gate 15 to 20 um away would add about 40 to 60 ps to a
+full-cycle path that a change in metal cannot repair.
 
-Release 1.2, planned
-^^^^^^^^^^^^^^^^^^^^
+Release 1.2
+^^^^^^^^^^^
 
-Release 1.2 is planned as a change in metal alone on release 1.1's layout.
-``CTRL`` bit 3 becomes allocation disable (*Interface of bpu*, Configuration
-ring). The synchronized bit, inverted by a spare inverter, goes to the
-second input of both allocation gates in place of the tie-high. The net from
-the synchronizer by the ring stop to the update unit in the west strip is
-about 150 um long, so it runs through the spare buffers of the groups on its
-way, in segments of at most about 50 um, to meet the slew limit. The
-revision and version bits move to release 1.2's values.
+Release 1.2 is a change in metal alone on release 1.1's layout. It makes
+``CTRL`` bit 3 allocation disable (*Interface of bpu*, Configuration ring)
+and moves the revision to ``0x12`` and the version to ``0x3``. These are the
+connections that change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - connection
+     - release 1.1
+     - release 1.2
+   * - ``B`` of ``u_update.g_slot[0].u_alloc_gate`` and of
+       ``u_update.g_slot[1].u_alloc_gate``
+     - the slot's ``u_alloc_tie``
+     - ``u_cfg_sync.stage2_q[3]`` through one spare inverter
+   * - read logic of ``ID`` bit 0
+     - ``u_ring.g_revision[0].u_tie_high``
+     - ``u_ring.g_revision[0].u_tie_low``
+   * - read logic of ``ID`` bit 1
+     - ``u_ring.g_revision[1].u_tie_low``
+     - ``u_ring.g_revision[1].u_tie_high``
+   * - read logic of ``IDCODE`` bit 28
+     - ``u_tap.g_version[0].u_tie_low``
+     - ``u_tap.g_version[0].u_tie_high``
+
+Every other revision and version bit keeps its tie. The cells that lose
+their load, both ``u_alloc_tie`` among them, stay in place with their outputs
+open. The net from the synchronizer by the ring stop to the update unit in
+the west strip is about 150 um long, so it runs through the spare buffers of
+the groups on its way, in segments of at most about 50 um, to meet the slew
+limit.
 
 No instance is added, removed, moved or resized, fill included. The change
 is routed on M2 to M4 with every other wire held, and M5 to M9 and their vias
 stay as in release 1.1. Release 1.1's RTL and flow scripts stay as they are,
-so the build still gives 1.1's database. The RTL change of release 1.2 is a
-patch that the build applies to a copy, and its ECO is a script on 1.1's
-final database with its own sign-off configuration, under the same limits.
-A part of the change that the spares within reach cannot make within timing
-is listed as a miss, with the spare mix that would have served, and no cell
-is added for it.
+so the build still gives 1.1's database. Release 1.2's RTL, bench and model
+are release 1.1's with patches that ``make eco-src`` applies to a copy, and
+its ECO is a script on 1.1's final database with its own sign-off
+configuration, under the same limits. A part of the change that the spares
+within reach cannot make within timing is listed as a miss, with the spare
+mix that would have served, and no cell is added for it.
+
+The RTL patch describes the same logic as the change in metal. The update
+unit takes the synchronized bit as ``cfg_alloc_off`` and inverts it once for
+both gates, the tie cells and gates keep their instance names, and the
+revision and version constants select the other cell of each pair that
+moves. The inversion sits after the synchronizer, so every register keeps
+its name, its polarity and its reset value, and the netlists of the changed
+layout and of the patched RTL match register for register. Synthesis takes
+the inverse from the ``QN`` output of ``u_cfg_sync.stage2_q[3]``, which gives
+the same function as the spare inverter.
 
 Budgets
 -------

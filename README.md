@@ -263,11 +263,16 @@ platform (`$FLOW_HOME/platforms/asap7`), and installs `jq` and `make` itself.
     make prove-mutants       # SymbiYosys: the surviving BIST mutant changes no port
     make prove-tap-release   # Yosys: the trst_n multicycle path at the falling-edge TAP registers
     make check-eco-wires     # the ECO's wire procedures on the routed database (make test-eco-wires: their faulty run)
+    make eco-src             # release 1.2's RTL, bench and model: release 1.1's with the patches in eco/, in build/eco/src
+    make eco-bench           # design and bench checks of the sign-off tool on that copy
 
 `make ci` runs three parts side by side: `signoff run signoff/bpu.toml
 --only lock,design,bench,mutants`; the proofs of the surviving mutant and of
-the `trst_n` multicycle path with their failing cases and the four-state
-check on the RTL with its failing case; and the flow through global
+the `trst_n` multicycle path with their failing cases, the four-state
+check on the RTL with its failing case, and release 1.2's patched sources
+(`make eco-src`) with the design and bench checks on them, and the failing
+cases of the patch and of the patched bench on release 1.1's RTL; and the
+flow through global
 placement, `signoff run --early` on the placed database, the floorplan check
 with its failing case, the four-state check on the placed netlist with its
 failing case, the scan shift on the placed netlist, and the power feed-point
