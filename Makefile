@@ -263,3 +263,32 @@ test-eco-bench:
 	grep -q "IDCODE 2bd00a1f .*, expected 3bd00a1f" $(ECO_BENCH_FAULT)/signoff/bench/run.test=tap_bist.log
 	grep -q "ring message [0-9a-f]*4d425011, expected [0-9a-f]*4d425012" $(ECO_BENCH_FAULT)/signoff/bench/run.test=ring.log
 	@echo "bench of release 1.2 fails as it should on release 1.1's RTL"
+
+# Release 1.1's GDS against release 1.2's, layer by layer: only M1 to M4 and
+# V1 to V3 may differ. The files are not prerequisites, so that the check
+# never starts a flow stage; it fails when one is missing.
+.PHONY: check-gds-layers test-gds-layers
+PYTHON_EXE ?= python3
+GDS_LAYERS = $(PYTHON_EXE) scripts/gds_layers.py
+GDS_1_1 ?= build/flow/6_final.gds
+GDS_1_2 ?= build/eco/flow/6_final.gds
+check-gds-layers:
+	$(GDS_LAYERS) $(GDS_1_1) $(GDS_1_2)
+
+# Copies of 1.1's GDS with one signal wire moved. With the wire on M5 the
+# check must fail and name M5 alone; with it on M3 it must pass with M3
+# alone differing. A missing file and a missing layer map must fail too.
+GDS_TESTS = build/gds_layers
+test-gds-layers:
+	mkdir -p $(GDS_TESTS)
+	$(PYTHON_EXE) tests/cases/gds_moved_shape.py $(GDS_1_1) 50/0 $(GDS_TESTS)/m5_moved.gds
+	! $(GDS_LAYERS) $(GDS_1_1) $(GDS_TESTS)/m5_moved.gds > $(GDS_TESTS)/m5_moved.log
+	tail -1 $(GDS_TESTS)/m5_moved.log | grep -q "^GDS LAYERS FAIL: .*, 1 differ, not allowed to differ: M5 drawing 50/0$$"
+	$(PYTHON_EXE) tests/cases/gds_moved_shape.py $(GDS_1_1) 30/0 $(GDS_TESTS)/m3_moved.gds
+	$(GDS_LAYERS) $(GDS_1_1) $(GDS_TESTS)/m3_moved.gds > $(GDS_TESTS)/m3_moved.log
+	tail -1 $(GDS_TESTS)/m3_moved.log | grep -q "^GDS LAYERS PASS: .*, 1 differ, .*: M3 drawing 30/0$$"
+	! $(GDS_LAYERS) $(GDS_1_1) $(GDS_TESTS)/no_such.gds > $(GDS_TESTS)/no_file.log
+	grep -q "^GDS LAYERS FAIL: no GDS at" $(GDS_TESTS)/no_file.log
+	! FLOW_HOME=$(GDS_TESTS) $(GDS_LAYERS) $(GDS_1_1) $(GDS_1_1) > $(GDS_TESTS)/no_map.log
+	grep -q "^GDS LAYERS FAIL: no layer map" $(GDS_TESTS)/no_map.log
+	@echo "layer comparison fails as it should on a moved M5 wire and passes on a moved M3 wire"
