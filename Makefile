@@ -249,6 +249,16 @@ test-eco-src:
 eco-bench: eco-src
 	cd build/eco/src && signoff run eco/bpu_rtl.toml -j 4 --only design,bench --out $(CURDIR)/build/eco/signoff_rtl
 
+# Release 1.2's RTL synthesized by the flow's own script, for the sign-off's
+# equivalence check, and release 1.2's sign-off run on the metal patch
+.PHONY: eco-synth eco-signoff
+eco-synth: eco-src
+	$(MAKE) synth FLOW_BUILD=build/eco/flow DESIGN_FILES="$$(jq -r '.files[]' build/eco/design.json | xargs)"
+
+eco-signoff: eco-synth metal
+	signoff run signoff/bpu_1_2.toml -j 11 -D flow=$(FLOW_BUILD) --out build/signoff/bpu_1_2 --record > build/signoff_1_2.log 2>&1; \
+	  status=$$?; tail -3 build/signoff_1_2.log; exit $$status
+
 # The bench and model of release 1.2 on release 1.1's RTL must fail: the
 # allocation-disable case in one_bank, and the ID and IDCODE reads
 ECO_BENCH_FAULT = $(CURDIR)/build/eco/bench_fault
@@ -270,8 +280,8 @@ test-eco-bench:
 .PHONY: check-gds-layers test-gds-layers
 PYTHON_EXE ?= python3
 GDS_LAYERS = $(PYTHON_EXE) scripts/gds_layers.py
-GDS_1_1 ?= build/flow/6_final.gds
-GDS_1_2 ?= build/eco/flow/6_final.gds
+GDS_1_1 ?= $(FLOW_BUILD)/6_final.gds
+GDS_1_2 ?= $(FLOW_BUILD)/6_1_metal.gds
 check-gds-layers:
 	$(GDS_LAYERS) $(GDS_1_1) $(GDS_1_2)
 
@@ -292,3 +302,32 @@ test-gds-layers:
 	! FLOW_HOME=$(GDS_TESTS) $(GDS_LAYERS) $(GDS_1_1) $(GDS_1_1) > $(GDS_TESTS)/no_map.log
 	grep -q "^GDS LAYERS FAIL: no layer map" $(GDS_TESTS)/no_map.log
 	@echo "layer comparison fails as it should on a moved M5 wire and passes on a moved M3 wire"
+
+# Release 1.2 metal patch on release 1.1's final database (eco/metal.sh)
+METAL_INPUTS = $(FLOW_BUILD)/6_final.odb eco/metal.sh eco/metal_changes.tcl eco/metal_plan.tcl eco/metal.tcl \
+  eco/metal_wires.tcl eco/metal_layers.tcl eco/metal_route.tcl eco/metal_finish.tcl eco/metal_timing.tcl \
+  scripts/metal_netlist_check.py flow/lib.tcl flow/eco_wires.tcl flow/extract.tcl $(CONSTRAINTS)
+
+.PHONY: metal test-metal
+metal: $(FLOW_BUILD)/6_1_metal.odb
+
+$(FLOW_BUILD)/6_1_metal.odb: $(METAL_INPUTS)
+	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
+	set -o pipefail; eco/metal.sh 2>&1 | tee $(FLOW_BUILD)/logs/6_1_metal.log
+
+# The patch's checks on bad inputs: the function check on 1.1's netlist, the
+# edit with a pin taken off but its wire left or with a trunk pruned with its
+# branch, and the frozen-layer comparison against 1.1's counts with one M5
+# shape changed
+test-metal: $(FLOW_BUILD)/6_1_metal.odb
+	! $(PYTHON_EXE) scripts/metal_netlist_check.py $(FLOW_BUILD)/6_final.v 0x12 0x3 > build/metal_netlist_fault.log
+	grep -q "^FAIL: u_update.g_slot\[0\].u_alloc_gate/B does not come from" build/metal_netlist_fault.log
+	grep -q "^FAIL: revision 0x11$$" build/metal_netlist_fault.log
+	! METAL_PRUNE_FAULT=wire $(OPENROAD) eco/metal.tcl > build/metal_prune_fault.log 2>&1
+	grep -q "open ends after the pin went" build/metal_prune_fault.log
+	! METAL_PRUNE_FAULT=trunk $(OPENROAD) eco/metal.tcl > build/metal_trunk_fault.log 2>&1
+	grep -q "^Error: .*net spare_32_low is in [0-9]* pieces after the pin went" build/metal_trunk_fault.log
+	awk '$$1 == "M5" { $$3 = "1" $$3 } { print }' $(FLOW_BUILD)/reports/metal_layers_base.txt > build/metal_layers_fault.txt
+	! METAL_BASE_LAYERS=build/metal_layers_fault.txt $(OPENROAD) eco/metal_finish.tcl > build/metal_frozen_fault.log 2>&1
+	grep -q "frozen layers .* changed on M5$$" build/metal_frozen_fault.log
+	@echo "metal checks fail as they should on 1.1's netlist, an unpruned wire, a pruned trunk and a changed M5 shape"

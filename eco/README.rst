@@ -80,26 +80,30 @@ the byte.
 Sign-off configuration of the ECO
 ---------------------------------
 
-The ECO's own configuration waits for the layout. It runs from the copy's
-root like bpu_rtl.toml, and differs from signoff/bpu.toml as follows:
+signoff/bpu_1_2.toml is release 1.2's configuration, run from the
+project's root. It includes the same locked limits and
+build/eco/common.toml, which ``make eco-src`` writes from signoff/bpu.toml
+without its design and files, so every mode, crossing, macro,
+``[[inserted]]``, ``[[allow]]`` and ``[power]`` entry is release 1.1's.
+``make eco-src`` also writes build/eco/design.json, design.json with the
+RTL, bench and model taken from the patched copy. The rest is release
+1.2's own:
 
-* ``include`` the same limits file, and keep every mode, crossing, macro,
-  ``[[inserted]]``, ``[[allow]]`` and ``[power]`` entry of signoff/bpu.toml.
-  The crossing entries of ``u_ring.ctrl_q*`` already cover bit 3, and the
-  feed points stay, since the power grid does not change.
-* ``[files]``: ``synth`` is the netlist of the patched RTL above, and
-  ``odb`` and ``gds`` are the ECO's final database and GDS, given from the
-  copy's root (for example ``../flow/1_synth.v``) or as absolute paths.
-  ``equiv`` then compares the ECO's netlist with that resynthesis, and
-  ``rtl`` compares it with the patched RTL.
-* ``[frozen]``: ``start`` is a copy of release 1.1's final database,
-  ``keep`` holds ``ports``, ``pins``, ``pin_order``, ``outline``,
-  ``placement``, ``base_layers`` and ``clock_tree``, and ``layers`` names
-  ``M5`` to ``M9`` and ``V4`` to ``V8``, the masks that the change holds.
-  ``logic`` and ``netlist`` are left out, because the change alters the
-  logic of both allocation gates and of three identification bits.
-* its own ``[[goal]]`` entries for release 1.2.
+* ``[files]``: ``synth`` is the patched RTL synthesized by the flow's own
+  script (``make eco-synth``, build/eco/flow/1_synth.v), and ``odb`` and
+  ``gds`` are the metal patch's database and GDS (``make metal``, in the
+  flow's build folder, which ``-D flow=...`` names). ``equiv`` then
+  compares the patched layout's netlist with that resynthesis, and ``rtl``
+  with the patched RTL.
+* ``[frozen]``: ``start`` is release 1.1's final database, ``keep`` holds
+  ``ports``, ``pins``, ``pin_order``, ``outline``, ``placement``,
+  ``base_layers`` and ``clock_tree``, and ``layers`` names ``M5`` to ``M9``
+  and ``V4`` to ``V8``, the masks that the change holds. ``logic`` and
+  ``netlist`` are left out, because the change alters the logic of both
+  allocation gates and of three identification bits.
+* goals of no cell added, removed, resized or moved.
 
-The ``lock`` check finds no locked files beside the copy's root and is
-then not applicable there, so it runs from the project's root with
-signoff/bpu.toml as before.
+``make eco-signoff`` synthesizes the patched copy, runs the metal patch on
+release 1.1's final database if it is not there, and then the sign-off run
+with ``--record``, as ``make signoff`` does, whose log is
+build/signoff_1_2.log.

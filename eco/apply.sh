@@ -32,3 +32,12 @@ fi
 rm -rf "$src"
 mv "$staging" "$src"
 echo "release 1.2 sources in $src"
+
+# Release 1.2's design description and the shared part of its sign-off
+# configuration, both read from the project's root
+jq --arg src "$src/" '.files |= map($src + .) | .bench.files |= map($src + .) | .model = $src + .model' \
+  design.json > "$(dirname "$src")/design.json"
+awk '/^include =|^design =/ { next }
+     /^\[files\]/ { files = 1; next }
+     files && (NF == 0 || /^\[/) { files = 0; if (NF == 0) next }
+     !files { print }' signoff/bpu.toml > "$(dirname "$src")/common.toml"
