@@ -209,7 +209,11 @@ last column says whether the covering test or run is in place.
        runs through spare buffers in segments of at most about 50 um.
      - Sign-off ``electrical`` on release 1.2's layout; release 1.2's run
        record gives the net's segments, their lengths and slews.
-     - open until release 1.2
+     - run 13, a trial on a copy of release 1.1's build: the net runs
+       through ``spare_74_inv_0``, ``spare_22_buf_0`` and
+       ``spare_32_buf_0`` in segments of 5.8, 39.1, 35.2 and 23.6 um
+       routed, worst slew 47.2 ps at SS, and ``electrical`` passed; open
+       until release 1.2's own run
    * - R3-2
      - high
      - No single net enables allocation. Each slot's ``wrong`` feeds six
@@ -224,7 +228,9 @@ last column says whether the covering test or run is in place.
        every mode.
      - release 1.1 (run 12, ebf11fe, SIGNOFF PASS): +75.5 and +175.6 ps
        at SS through the two gates on the final layout (run 11: +80.7 and
-       +168.9 ps); release 1.2's part open
+       +168.9 ps); run 13 (trial): through input ``B`` of the patched gates
+       +387.7 and +477.6 ps at SS, hold +108.8 ps at FF; open until release
+       1.2's own run
    * - R3-3
      - high
      - The ECO stage replaces each touched net's whole wire and routes it on
@@ -238,7 +244,11 @@ last column says whether the covering test or run is in place.
      - Release 1.2's ECO route, and a layer-by-layer comparison of the
        release 1.1 and 1.2 GDS, seen to fail once on a changed M5 shape;
        sign-off ``frozen`` with the held masks named.
-     - open until release 1.2
+     - run 13, a trial on a copy of release 1.1's build: 7 nets routed on
+       M2 to M4 with 45,898 held, no marker; ``make check-gds-layers``
+       found only M1 to M4 and V1 to V3 changed, and fails as it should on
+       a moved M5 wire; ``frozen`` passed; open until release 1.2's own
+       run
    * - R3-4
      - medium
      - A synchronizer built from spare flops escapes the shift-mode hold

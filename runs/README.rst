@@ -163,3 +163,16 @@ of setup uncertainty; placement timing uses ideal clocks and estimated wires.
      - 0 router markers in one attempt; deck: none beyond the stock rules
      - 7,715 (1,014 spare cells among them)
      - `12_release.rst`
+   * - 13
+     - 3cc0013 on a copy of run 12's build (trial)
+     - release 1.2's metal patch on release 1.1's final database (3 spares,
+       11 pins moved, 7 nets routed on M2 to M4 with 45,898 held) and
+       release 1.2's sign-off run: SIGNOFF PASS, ``frozen`` with no cell
+       changed and M5 to M9 unchanged
+     - +16.3 (sign-off)
+     - 0
+     - +7.8 at FF (sign-off)
+     - 0
+     - 0 router markers; deck: none beyond the stock rules
+     - 7,715 (3 of the 1,014 spare cells in use)
+     - `13_metal_trial.rst`

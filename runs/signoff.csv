@@ -16,3 +16,20 @@ bpu,setup_slack_ns,0.01633
 bpu,synth_cells,41681
 bpu,timed_endpoints,91407
 bpu,wire_length_um,421994
+bpu_1_2,bench_blocks_per_kcycle,1000
+bpu_1_2,bench_workload_end_ns,3212
+bpu_1_2,bench_workload_start_ns,988
+bpu_1_2,cell_area_um2,7715.07
+bpu_1_2,core_area_um2,23006.9
+bpu_1_2,die_area_um2,23685
+bpu_1_2,excepted_endpoints,43238
+bpu_1_2,exceptions,14
+bpu_1_2,hold_slack_ns,0.007817
+bpu_1_2,max_delays_ns,1.111
+bpu_1_2,multicycles,3
+bpu_1_2,period_ns,1.111
+bpu_1_2,power_mw,77.5687
+bpu_1_2,setup_slack_ns,0.016331
+bpu_1_2,synth_cells,42215
+bpu_1_2,timed_endpoints,91407
+bpu_1_2,wire_length_um,422471

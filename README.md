@@ -128,7 +128,19 @@ load; the global-route repair's slew and setup margins, which took run
 
 Open:
 
-- Release 1.2, the change in metal alone on release 1.1, is not started.
+- Release 1.2, the change in metal alone on release 1.1, is not made. Its
+  pieces are on main: the RTL, bench and model patches (`eco/`, `make
+  eco-src` and `make eco-bench`, both in CI), the metal patch on release
+  1.1's final database (`make metal`, every spare and pin named in
+  `eco/metal_changes.tcl`, routed on M2 to M4 with every other wire held),
+  the GDS comparison layer by layer (`make check-gds-layers`) and release
+  1.2's sign-off configuration (`signoff/bpu_1_2.toml`, `make eco-signoff`).
+  Run 13 tried them on a copy of run 12's build and gave `SIGNOFF PASS` on
+  release 1.2's configuration, `frozen` and `equiv` among its 29 checks
+  ([runs/13_metal_trial.rst](runs/13_metal_trial.rst)). Still to do: `make
+  signoff` building release 1.1 and then the patch from an empty build
+  folder at one commit, the project's checks on release 1.2's netlist and
+  layout, its release run and views, its record and `--record`.
 - Release 1.1's pins are placed by its own placement, on the same edges,
   layers and order as 1.0's but not at 1.0's positions, which the plan
   keeps. Holding them at 1.0's positions needs the pins placed from a
@@ -202,6 +214,10 @@ Listed weaknesses:
   machine; placement there takes about 8 minutes of it.
 - No ATPG tool is installed on this machine, so stuck-at coverage is not
   measured.
+- In release 1.1's placement the unused cell of each revision and version
+  tie pair lies 48 to 173 um from the read logic, not beside it, because
+  nothing pulls an unconnected cell toward its pair. Release 1.2's re-tied
+  nets are therefore up to 188 um long (run 13). They carry constants.
 - The keep attribute on the synchronizer registers, which holds the
   reserved bits' flops, leaves twelve inverters that synthesis put on
   inverted flop outputs to drive the kept register names; they drive
@@ -265,6 +281,9 @@ platform (`$FLOW_HOME/platforms/asap7`), and installs `jq` and `make` itself.
     make check-eco-wires     # the ECO's wire procedures on the routed database (make test-eco-wires: their faulty run)
     make eco-src             # release 1.2's RTL, bench and model: release 1.1's with the patches in eco/, in build/eco/src
     make eco-bench           # design and bench checks of the sign-off tool on that copy
+    make metal               # release 1.2's metal patch on release 1.1's final database
+    make check-gds-layers    # release 1.1's and 1.2's GDS layer by layer: only M1 to M4 and V1 to V3 may differ
+    make eco-signoff         # release 1.2's RTL synthesized, the metal patch and release 1.2's sign-off run
 
 `make ci` runs three parts side by side: `signoff run signoff/bpu.toml
 --only lock,design,bench,mutants`; the proofs of the surviving mutant and of
