@@ -209,9 +209,10 @@ Listed weaknesses:
 - The bench has twelve runs, the sign-off tool's most; a new case must share
   a run.
 - CI took 23.5 to 31.7 minutes on the machines of runs 08 to 10, over the
-  20 aimed at. On the machine of run 11, a trial of `.ci/run` from a clean
-  clone at df652af with an empty home passed in 11.7 minutes, alone on the
-  machine; placement there takes about 8 minutes of it.
+  20 aimed at. On the machine of runs 11 to 13, a trial of `.ci/run` from
+  a clean clone at 7a931de with an empty home passed in 11.8 minutes, alone
+  on the machine, with release 1.2's source checks in it; placement there
+  takes about 6 minutes of it.
 - No ATPG tool is installed on this machine, so stuck-at coverage is not
   measured.
 - In release 1.1's placement the unused cell of each revision and version
