@@ -228,7 +228,9 @@ Listed weaknesses:
   331.1 to 328.7 ps at FF). Since ebf11fe the global-route repair leaves
   10% of the limit for that step instead (run 12: worst 295.2 ps, nothing
   for the slew stage to swap). `flow/slew.tcl` repeats the ECO's reading
-  of the slew report rather than sharing it.
+  of the slew report rather than sharing it, and `eco/metal_route.tcl`
+  repeats the wire report of `flow/eco_route.tcl`, which stays as release
+  1.1 built it.
 
 ## RTL freeze
 
