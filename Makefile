@@ -28,7 +28,7 @@ ci-flow:
 	$(MAKE) place
 	$(MAKE) signoff-early
 	$(MAKE) check-floorplan test-check-floorplan
-	$(MAKE) check-spares test-check-spares
+	$(MAKE) check-spares test-check-spares test-check-spares-used
 	$(MAKE) xcheck-netlist test-xcheck-netlist scan-shift
 	$(MAKE) bump-sources test-bump-sources test-clock-report
 
@@ -76,6 +76,18 @@ test-check-spares: $(FLOW_BUILD)/3_place.odb
 	grep -q '^     spare_[0-9]*_flop_[0-9]* ends chain 0$$' $(SPARE_FAULTS).log
 	grep -q '^     group [0-9]* has no buf$$' $(SPARE_FAULTS).log
 	@echo "spares check fails as it should on $(SPARE_FAULTS).odb"
+
+# The spares that release 1.2's metal patch lists as in use must be driven
+# and drive loads: on a design without the patch the check must fail on
+# every pin of the three
+SPARES_USED_FAULT = $(FLOW_BUILD)/tests/spares_used_fault.log
+.PHONY: test-check-spares-used
+test-check-spares-used: $(FLOW_BUILD)/3_place.odb
+	mkdir -p $(FLOW_BUILD)/tests
+	! CHECK_DB=$< CHECK_SPARES_CHANGES=eco/metal_changes.tcl $(OPENROAD) -threads 1 scripts/check_spares.tcl > $(SPARES_USED_FAULT)
+	test "$$(grep -c '^     spare_[0-9]*_[a-z]*_[0-9]*/[A-Z]* is in use but \(not driven by logic\|drives no load\)$$' $(SPARES_USED_FAULT))" = 6
+	tail -1 $(SPARES_USED_FAULT) | grep -q '^SPARES FAIL: gates: spare_74_inv_0/A is in use but not driven by logic and 5 more$$'
+	@echo "spares check fails as it should on spares listed in use that the design leaves unused"
 
 # The power feed points in signoff/bpu.toml are those that the floorplan's M9
 # straps and the bump model give; a copy with one point moved must fail
@@ -180,11 +192,23 @@ test-scan-shift: $(FLOW_BUILD)/3_place.odb
 bist-netlist: $(FLOW_BUILD)/3_place.odb
 	scripts/bist_netlist.sh
 
-# Every stage to GDS, then the sign-off run in all groups with the project's
-# own checks beside it. Each check runs even when another fails, and the
-# target fails at the end if any did.
-OWN_CHECKS = scripts/scan_shift.sh scripts/bist_netlist.sh
+# One sign-off of both releases: release 1.1's stages to GDS, its sign-off
+# run and checks, then release 1.2's resynthesis, metal patch, sign-off run
+# and checks. Release 1.2 runs even when a check of 1.1 fails, and the
+# target fails at the end if either did.
 signoff: final
+	@failed=""; \
+	$(MAKE) --no-print-directory signoff-1-1 || failed="$$failed release-1.1"; \
+	$(MAKE) --no-print-directory signoff-1-2 || failed="$$failed release-1.2"; \
+	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; \
+	echo "sign-off and the project's checks passed on releases 1.1 and 1.2"
+
+# Release 1.1: the sign-off run in all groups with the project's own checks
+# beside it. Each check runs even when another fails, and the target fails
+# at the end if any did.
+OWN_CHECKS = scripts/scan_shift.sh scripts/bist_netlist.sh
+.PHONY: signoff-1-1 signoff-1-2
+signoff-1-1: final
 	@failed=""; \
 	$(SIGNOFF) -j 11 --out build/signoff/bpu --record > build/signoff.log 2>&1 & signoff_pid=$$!; \
 	scripts/xcheck.sh || failed="$$failed xcheck"; \
@@ -197,17 +221,69 @@ signoff: final
 	for check in $(OWN_CHECKS); do $$check || failed="$$failed $$check"; done; \
 	wait $$signoff_pid || failed="$$failed signoff"; \
 	tail -3 build/signoff.log; \
-	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
-	echo "sign-off and the project's checks passed"
+	if [ -n "$$failed" ]; then echo "release 1.1 failed:$$failed"; exit 1; fi; \
+	echo "release 1.1: sign-off and the project's checks passed"
+
+# Release 1.2: the sign-off run on its own configuration, with the project's
+# checks on the metal patch's netlist and layout beside it: the four-state
+# runs, scan shift with the chains equal to release 1.1's, BIST with release
+# 1.2's IDCODE (Specification of mandevilla-bpu, Release 1.2) and naming a
+# failing macro, and failing on 1.1's IDCODE, the spares with those in use
+# driven and the reach of those left, the floorplan, the clock report, the
+# allocation gates' timing and the GDS layers. The scan comparison takes
+# release 1.1's chains from its own run, or traces them first.
+IDCODE_1_1 = 2bd00a1f
+IDCODE_1_2 = 3bd00a1f
+METAL_NETLIST = $(FLOW_BUILD)/6_1_metal.v
+CHAINS_1_1 = build/gls/scan/netlist/chains.txt
+CHAINS_1_2 = build/gls/scan/6_1_metal/chains.txt
+BIST_1_1_ID = build/gls/bist/6_1_metal_idcode_1_1
+signoff-1-2: eco-synth metal
+	@failed=""; \
+	signoff run signoff/bpu_1_2.toml -j 11 -D flow=$(FLOW_BUILD) --out build/signoff/bpu_1_2 --record \
+	  > build/signoff_1_2.log 2>&1 & signoff_pid=$$!; \
+	$(GDS_LAYERS) $(GDS_1_1) $(GDS_1_2) || failed="$$failed gds_layers"; \
+	scripts/xcheck.sh netlist $(METAL_NETLIST) || failed="$$failed xcheck-netlist"; \
+	CLOCK_DB=$(FLOW_BUILD)/6_1_metal.odb CLOCK_REPORT=$(FLOW_BUILD)/reports/clock_report_1_2.txt \
+	  $(OPENROAD) scripts/clock_report.tcl || failed="$$failed clock_report"; \
+	CHECK_DB=$(FLOW_BUILD)/6_1_metal.odb $(OPENROAD) scripts/check_floorplan.tcl || failed="$$failed check_floorplan"; \
+	CHECK_DB=$(FLOW_BUILD)/6_1_metal.odb CHECK_SPARES_CHANGES=eco/metal_changes.tcl \
+	  $(OPENROAD) -threads 1 scripts/check_spares.tcl || failed="$$failed check_spares"; \
+	HOOK_DB=$(FLOW_BUILD)/6_1_metal.odb HOOK_REPORT=$(FLOW_BUILD)/reports/hook_timing_1_2.txt \
+	  $(OPENROAD) scripts/hook_timing.tcl || failed="$$failed hook_timing"; \
+	[ -s $(CHAINS_1_1) ] || scripts/scan_shift.sh > /dev/null || failed="$$failed scan_shift-1.1"; \
+	scripts/scan_shift.sh $(METAL_NETLIST) || failed="$$failed scan_shift"; \
+	if cmp $(CHAINS_1_1) $(CHAINS_1_2); then echo "scan chains of release 1.2 equal to release 1.1's"; \
+	  else failed="$$failed scan_chains"; fi; \
+	BIST_IDCODE=$(IDCODE_1_2) scripts/bist_netlist.sh $(METAL_NETLIST) || failed="$$failed bist_netlist"; \
+	if BIST_IDCODE=$(IDCODE_1_1) BIST_STUCK= BIST_OUT=$(BIST_1_1_ID) scripts/bist_netlist.sh $(METAL_NETLIST) > /dev/null || \
+	  ! grep -q "^BIST IDCODE reads $(IDCODE_1_2), expected $(IDCODE_1_1)$$" $(BIST_1_1_ID)/clean.log; then \
+	  failed="$$failed bist_idcode_fault"; else echo "BIST fails as it should on release 1.2 with release 1.1's IDCODE"; fi; \
+	wait $$signoff_pid || failed="$$failed signoff"; \
+	tail -3 build/signoff_1_2.log; \
+	if [ -n "$$failed" ]; then echo "release 1.2 failed:$$failed"; exit 1; fi; \
+	echo "release 1.2: sign-off and the project's checks passed"
 
 # Hand-off views: GDS, LEF, netlist, scan description, an SDC per mode, and
 # per corner the SPEF and a maximum and a minimum Liberty model, each corner
 # in a session of its own. The SDC sessions read the slow corner's SPEF.
+# VIEWS_STAGE names the layout (6_final, release 1.1's, by default) and
+# VIEWS_DIR the folder; views-1-2 writes release 1.2's to build/views_1_2.
 VIEWS = lef netlist scan lib-SS lib-FF sdc-func sdc-shift sdc-capture sdc-mbist
+VIEWS_STAGE ?= 6_final
+VIEWS_DIR ?= build/views
+export VIEWS_STAGE VIEWS_DIR
 views: final
-	mkdir -p build/views
-	cp $(FLOW_BUILD)/6_final.gds build/views/bpu.gds
-	for view in $(VIEWS); do VIEW=$$view $(OPENROAD) flow/views.tcl > build/views/$$view.log 2>&1 || { tail -20 build/views/$$view.log; exit 1; }; done
+	mkdir -p $(VIEWS_DIR)
+	cp $(FLOW_BUILD)/$(VIEWS_STAGE).gds $(VIEWS_DIR)/bpu.gds
+	for view in $(VIEWS); do VIEW=$$view $(OPENROAD) flow/views.tcl > $(VIEWS_DIR)/$$view.log 2>&1 || { tail -20 $(VIEWS_DIR)/$$view.log; exit 1; }; done
+
+.PHONY: views-1-2 views-check-1-2
+views-1-2: metal
+	$(MAKE) views VIEWS_STAGE=6_1_metal VIEWS_DIR=build/views_1_2
+
+views-check-1-2:
+	$(MAKE) views-check VIEWS_STAGE=6_1_metal VIEWS_DIR=build/views_1_2
 
 # The Liberty models in build/views against flat timing of the netlist and
 # SPEF there in every mode, and the LEF against the final layout and the

@@ -1,11 +1,13 @@
 # Hand-off views of the final bpu. VIEW names one: lef, netlist, scan,
 # lib-CORNER (SS or FF), which also writes that corner's SPEF, or sdc-MODE,
-# which reads the SPEF of lib-SS.
+# which reads the SPEF of lib-SS. VIEWS_STAGE names the layout's stage
+# (6_final when unset) and VIEWS_DIR the folder (build/views when unset).
 
 source flow/lib.tcl
 source flow/extract.tcl
 set_thread_count 4
-set views build/views
+set views [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "build/views"}]
+set stage [expr {[info exists ::env(VIEWS_STAGE)] ? $::env(VIEWS_STAGE) : "6_final"}]
 set work $views/work
 file mkdir $views $work
 set view $::env(VIEW)
@@ -17,7 +19,7 @@ if {[regexp {^lib-(SS|FF)$} $view -> corner]} {
   foreach lib [corner_libraries $corner] {
     read_liberty $lib
   }
-  read_db $build/6_final.odb
+  read_db $build/$stage.odb
   set_wire_parasitics
   extract_spef $views/bpu_$corner.spef
 
@@ -46,22 +48,22 @@ if {[regexp {^lib-(SS|FF)$} $view -> corner]} {
 } elseif {[regexp {^sdc-(func|shift|capture|mbist)$} $view -> mode]} {
   # Written by the timer, so the port delays name the reference register
   # that the layout's mean clock arrival picked
-  load_stage 6_final
+  load_stage $stage
   read_spef $views/bpu_SS.spef
   set ::clock_tree_built 1
   read_constraints $mode
   write_sdc -no_timestamp $views/bpu_$mode.sdc
 } elseif {$view eq "lef"} {
-  load_stage 6_final
+  load_stage $stage
   set lef_raw $work/bpu_abstract.lef
   write_abstract_lef -bloat_occupied_layers $lef_raw
   set lef_out $views/bpu.lef
   source scripts/abstract_lef.tcl
 } elseif {$view eq "netlist"} {
-  load_stage 6_final
+  load_stage $stage
   write_verilog -remove_cells [concat $fill(cells) $floorplan(tap_cell)] $views/bpu.v
 } elseif {$view eq "scan"} {
-  load_stage 6_final
+  load_stage $stage
   set scan_file $views/bpu_scan.stil
   source scripts/scan_description.tcl
 } else {

@@ -3,12 +3,18 @@
 # must pass, and each run with a stuck bit in one macro must fail with
 # exactly that macro's flag.
 #   scripts/bist_netlist.sh [NETLIST]   the netlist given, else the final or placed database's
-# BIST_STUCK names the macro instances to break, one run each.
+# BIST_STUCK names the macro instances to break, one run each, and
+# BIST_IDCODE the IDCODE in hexadecimal that the TAP must read (release
+# 1.1's when unset). BIST_OUT names the folder of the runs.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 source tests/gls/models.sh
 
-STUCK=${BIST_STUCK:-u_tables.u_t4_bank1.u_ram u_tables.u_base_bank0.u_ram}
+STUCK=${BIST_STUCK-u_tables.u_t4_bank1.u_ram u_tables.u_base_bank0.u_ram}
+idcode=()
+if [ -n "${BIST_IDCODE:-}" ]; then
+  idcode=("+idcode=$BIST_IDCODE")
+fi
 
 # Fail flag of a macro: T1 bank 0 to T6 bank 1 are 0 to 11, the base
 # banks 12 and 13
@@ -28,7 +34,7 @@ if [ -z "$netlist" ]; then
   netlist=$GLS_BUILD/netlist.v
   gls_netlist "$netlist"
 fi
-out=$GLS_BUILD/bist/$(basename "$netlist" .v)
+out=${BIST_OUT:-$GLS_BUILD/bist/$(basename "$netlist" .v)}
 rm -rf "$out"
 mkdir -p "$out"
 
@@ -42,7 +48,7 @@ fi
 
 # Runs side by side, four at most. The stuck value alternates, so that
 # both polarities are seen with the default pair.
-vvp -n "$out/sim" > "$out/clean.log" 2>&1 &
+vvp -n "$out/sim" "${idcode[@]}" > "$out/clean.log" 2>&1 &
 runs=("clean")
 value=1
 for macro in $STUCK; do
@@ -50,7 +56,7 @@ for macro in $STUCK; do
   while [ "$(jobs -rp | wc -l)" -ge 4 ]; do
     wait -n || true
   done
-  vvp -n "$out/sim" +stuck_macro=$macro +stuck_value=$value +expect_fail=$flag > "$out/$macro.log" 2>&1 &
+  vvp -n "$out/sim" "${idcode[@]}" +stuck_macro=$macro +stuck_value=$value +expect_fail=$flag > "$out/$macro.log" 2>&1 &
   runs+=("$macro")
   value=$((1 - value))
 done

@@ -1,5 +1,7 @@
 # Holds the spare groups of a placed or final bpu to their contents, reach,
 # clocks, scan chains and ties. Run by openroad with CHECK_DB naming the database.
+# CHECK_SPARES_CHANGES names a metal patch's list of changes: the spares that
+# it lists must be in use, and reach counts only the spares that are left.
 
 # Reach on M2 to M4 and the grid that measures it
 set reach_limit 20.0
@@ -7,6 +9,7 @@ set grid_pitch 0.25
 
 set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build/3_place.odb"}]
+set changes [expr {[info exists ::env(CHECK_SPARES_CHANGES)] ? $::env(CHECK_SPARES_CHANGES) : ""}]
 set failures {}
 
 proc fail {target summary {details {}}} {
@@ -174,6 +177,24 @@ try {
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
 
+  # Spares that a metal patch uses, by name and function
+  set used {}
+  if {$changes ne ""} {
+    if {![file exists $changes]} {
+      error "no list of changes $changes"
+    }
+    source $changes
+    if {![info exists metal(spares)] || [llength $metal(spares)] == 0} {
+      error "$changes lists no spares"
+    }
+    foreach {name group function} $metal(spares) {
+      if {[$block findInst $name] eq "NULL"} {
+        error "$changes names spare $name, which the design does not hold"
+      }
+      dict set used $name $function
+    }
+  }
+
   # Groups: every function in every group
   set functions {}
   foreach {function master count} $spare(cells) {
@@ -266,7 +287,9 @@ try {
     set seeds {}
     if {[dict exists $by_function $function]} {
       foreach inst [dict get $by_function $function] {
-        lappend seeds {*}[corners {*}[centre $inst]]
+        if {![dict exists $used [$inst getName]]} {
+          lappend seeds {*}[corners {*}[centre $inst]]
+        }
       }
     }
     set distance [distances $free $width $pitch [lsort -stride 2 -index 1 -integer $seeds]]
@@ -308,7 +331,8 @@ try {
     }
     fail reach "[dict size $beyond] of [llength $cells] cells out of reach of [join $short {, }]" $worst_lines
   } else {
-    pass reach "[llength $cells] cells within $reach_limit um of a spare of every function" $worst_lines
+    set left [expr {[dict size $used] ? " left ([dict size $used] in use and not counted)" : ""}]
+    pass reach "[llength $cells] cells within $reach_limit um of a spare of every function$left" $worst_lines
   }
 
   # Chain ends, behind any port or hold buffers
@@ -366,8 +390,11 @@ try {
     pass flops "$text, stitched, D tied, none at the end of the $scan(chains) chains"
   }
 
-  # Spare gates: inputs tied low, outputs open, dont_touch
+  # Spare gates: inputs tied low, outputs open, dont_touch. Those in use by
+  # a metal patch: dont_touch, every input driven by a cell that is not a
+  # tie, and the output driving a load.
   set gates 0
+  set in_use 0
   set problems {}
   foreach function $functions {
     if {$function in {flop tie} || ![dict exists $by_function $function]} {
@@ -378,6 +405,26 @@ try {
       set name [$inst getName]
       if {![$inst isDoNotTouch]} {
         lappend problems "$name is not dont_touch"
+      }
+      if {[dict exists $used $name]} {
+        incr in_use
+        if {[dict get $used $name] ne $function} {
+          lappend problems "$name is listed in use as [dict get $used $name]"
+        }
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getSigType] in {POWER GROUND}} {
+            continue
+          }
+          set pin "$name/[[$iterm getMTerm] getName]"
+          set net [$iterm getNet]
+          if {[$iterm isInputSignal] && ([driver $net] eq "" || [on_tie $iterm {CORE_TIELOW CORE_TIEHIGH}])} {
+            lappend problems "$pin is in use but not driven by logic"
+          }
+          if {[$iterm isOutputSignal] && ($net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2)} {
+            lappend problems "$pin is in use but drives no load"
+          }
+        }
+        continue
       }
       foreach iterm [$inst getITerms] {
         if {[$iterm getSigType] in {POWER GROUND}} {
@@ -396,8 +443,12 @@ try {
   }
   if {$gates == 0} {
     fail gates "no spare gates"
+  } elseif {$in_use != [dict size $used]} {
+    fail gates "[dict size $used] spares listed in use, $in_use of them spare gates"
   } elseif {[llength $problems]} {
     fail gates [first_of $problems] [lrange $problems 0 9]
+  } elseif {$in_use} {
+    pass gates "[expr {$gates - $in_use}] spare gates with inputs tied low, outputs open and dont_touch; $in_use in use, driven by logic, driving loads and dont_touch"
   } else {
     pass gates "$gates spare gates with inputs tied low, outputs open and dont_touch"
   }

@@ -1,11 +1,11 @@
 # Setup slack at SS in func through the allocation gates, on the final
 # database with extracted parasitics. HOOK_DB names the database (default
-# the final one).
+# the final one), HOOK_REPORT the output file.
 
 source flow/lib.tcl
 source flow/extract.tcl
 set database [expr {[info exists ::env(HOOK_DB)] ? $::env(HOOK_DB) : "$build/6_final.odb"}]
-set output $build/reports/hook_timing.txt
+set output [expr {[info exists ::env(HOOK_REPORT)] ? $::env(HOOK_REPORT) : "$build/reports/hook_timing.txt"}]
 
 source $kit(dir)/liberty_suppressions.tcl
 foreach lib [corner_libraries SS] {
@@ -16,7 +16,7 @@ set_wire_parasitics
 set ::clock_tree_built 1
 read_constraints func
 set_propagated_clock [all_clocks]
-extract_spef $build/reports/hook_SS.spef
+extract_spef [file rootname $output]_SS.spef
 
 set gates [get_pins -hierarchical *u_alloc_gate/Y]
 if {[llength $gates] != 2} {

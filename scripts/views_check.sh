@@ -1,5 +1,7 @@
 #!/bin/bash
-# Hand-off views of bpu against flat timing and the final layout
+# Hand-off views of bpu against flat timing and the final layout.
+# VIEWS_DIR names the views' folder (build/views when unset) and VIEWS_STAGE
+# the layout's stage (6_final when unset); the results go to VIEWS_DIR_check.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -18,7 +20,9 @@ export FLOW_BUILD=${FLOW_BUILD:-build/flow}
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 export VIEWS_CHECK_THREADS=2
 openroad="openroad -no_init -no_splash -exit -threads $VIEWS_CHECK_THREADS"
-folder=build/views_check
+export VIEWS_DIR=${VIEWS_DIR:-build/views}
+export VIEWS_STAGE=${VIEWS_STAGE:-6_final}
+folder=${VIEWS_DIR}_check
 fault_port=upd_valid
 start=$(date +%s)
 
@@ -66,7 +70,7 @@ check_lef() {
 for view in bpu.gds bpu.v bpu.lef bpu_scan.stil bpu_SS.lib bpu_FF.lib bpu_SS_early.lib bpu_FF_early.lib \
     bpu_SS.spef bpu_FF.spef \
     bpu_func.sdc bpu_capture.sdc bpu_mbist.sdc bpu_shift.sdc; do
-  [ -s build/views/$view ] || fail "missing build/views/$view"
+  [ -s $VIEWS_DIR/$view ] || fail "missing $VIEWS_DIR/$view"
 done
 rm -rf $folder
 mkdir -p $folder
@@ -78,12 +82,12 @@ if [ "$check" = "lef-fault" ]; then
   awk -v pin=$fault_port '
     $1 == "PIN" { inside = ($2 == pin) }
     inside && $1 == "RECT" && !moved { $3 += 1.0; $5 += 1.0; moved = 1; $0 = "        " $0 }
-    { print }' build/views/bpu.lef > $folder/lef_fault/moved.lef
+    { print }' $VIEWS_DIR/bpu.lef > $folder/lef_fault/moved.lef
   sed "s/^  PIN $fault_port\$/  PIN ${fault_port}_renamed/; s/^  END $fault_port\$/  END ${fault_port}_renamed/" \
-    build/views/bpu.lef > $folder/lef_fault/renamed.lef
+    $VIEWS_DIR/bpu.lef > $folder/lef_fault/renamed.lef
   for fault in moved renamed; do
     echo "== $fault"
-    ! cmp -s build/views/bpu.lef $folder/lef_fault/$fault.lef || fail "the $fault copy equals the LEF"
+    ! cmp -s $VIEWS_DIR/bpu.lef $folder/lef_fault/$fault.lef || fail "the $fault copy equals the LEF"
     if check_lef $folder/lef_fault/$fault.lef $folder/lef_fault/$fault.log; then
       fail "the LEF check passes a LEF with $fault_port $fault"
     fi
@@ -94,7 +98,7 @@ if [ "$check" = "lef-fault" ]; then
 fi
 
 echo "== LEF"
-check_lef build/views/bpu.lef $folder/lef.log
+check_lef $VIEWS_DIR/bpu.lef $folder/lef.log
 lef_status=$?
 
 # Per mode: the flat netlist with the handed-off SDC and again with its
@@ -103,8 +107,8 @@ declare -A libs early
 failed=""
 for mode in $modes; do
   mkdir -p $folder/$mode/SS $folder/$mode/FF
-  libs=([SS]=build/views/bpu_SS.lib [FF]=build/views/bpu_FF.lib)
-  early=([SS]=build/views/bpu_SS_early.lib [FF]=build/views/bpu_FF_early.lib)
+  libs=([SS]=$VIEWS_DIR/bpu_SS.lib [FF]=$VIEWS_DIR/bpu_FF.lib)
+  early=([SS]=$VIEWS_DIR/bpu_SS_early.lib [FF]=$VIEWS_DIR/bpu_FF_early.lib)
   run_corners flat flat
   run_corners flat translated
   run_corners model model
@@ -135,7 +139,7 @@ for mode in $modes; do
   esac
 done
 
-echo "views of $(date -r build/views/bpu_SS.lib '+%F %R') in build/views, checked in $(( $(date +%s) - start )) s"
+echo "views of $(date -r $VIEWS_DIR/bpu_SS.lib '+%F %R') in $VIEWS_DIR, checked in $(( $(date +%s) - start )) s"
 if [ $lef_status != 0 ]; then
   failed="$failed LEF"
 fi

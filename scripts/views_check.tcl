@@ -2,7 +2,8 @@
 
 set step $::env(VIEWS_CHECK_STEP)
 set folder $::env(VIEWS_CHECK_DIR)
-set views build/views
+set views [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "build/views"}]
+set stage [expr {[info exists ::env(VIEWS_STAGE)] ? $::env(VIEWS_STAGE) : "6_final"}]
 
 # Read an SDC, and stop on any object it names that is not there
 proc read_checked_sdc {file} {
@@ -333,7 +334,7 @@ if {$step eq "flat"} {
   source flow/lib.tcl
   set lef $::env(VIEWS_CHECK_LEF)
   set failures {}
-  read_db $build/6_final.odb
+  read_db $build/$stage.odb
   read_lef $lef
   set block [ord::get_db_block]
   set master "NULL"

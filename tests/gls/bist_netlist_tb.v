@@ -7,7 +7,9 @@ module bist_netlist_tb;
   localparam [3:0]  IDCODE       = 4'b0001;
   localparam [3:0]  MBIST_CTRL   = 4'b1000;
   localparam [3:0]  MBIST_STATUS = 4'b1001;
-  localparam [31:0] IDCODE_VALUE = 32'h2BD0_0A1F;
+  // Release 1.1's IDCODE, or the one that +idcode=HEX names
+  localparam [31:0] IDCODE_1_1  = 32'h2BD0_0A1F;
+  reg        [31:0] idcode_value;
 
   // Core cycles of a run: ten passes over 256 rows, and some for the pipeline
   localparam RUN_CYCLES = 10 * 256 + 16;
@@ -206,6 +208,9 @@ module bist_netlist_tb;
     trst_n = 1'b0;
     // A macro with a stuck bit must be the only one to fail
     expected_fail = 14'd0;
+    if (!$value$plusargs("idcode=%h", idcode_value)) begin
+      idcode_value = IDCODE_1_1;
+    end
     if ($value$plusargs("expect_fail=%d", expect_fail)) begin
       expected_fail[expect_fail] = 1'b1;
     end else begin
@@ -240,8 +245,8 @@ module bist_netlist_tb;
     tap_cycle(1'b0, 1'b0, captured[0]);
     tap_scan(1'b0, 32'd0, 32, captured);
     $display("BIST IDCODE %h", captured);
-    if (captured !== IDCODE_VALUE) begin
-      $display("BIST IDCODE reads %h, expected %h", captured, IDCODE_VALUE);
+    if (captured !== idcode_value) begin
+      $display("BIST IDCODE reads %h, expected %h", captured, idcode_value);
       failed = 1;
     end
 
