@@ -154,6 +154,16 @@ eco-picture:
 	PICTURE_DB=$(FLOW_BUILD)/5_3_eco.odb PICTURE_NETS=$(FLOW_BUILD)/reports/eco_routed_nets.txt \
 	  PICTURE_PNG=$(FLOW_BUILD)/reports/eco $(OPENROAD) -threads 1 -python flow/image_eco.py
 
+# Pictures of release 1.2's metal patch: the nets that it routed and the
+# spares that it uses, from eco/metal_changes.tcl
+METAL_LIST = echo 'source eco/metal_changes.tcl; puts [join $(1) "\n"]' | tclsh
+.PHONY: metal-picture
+metal-picture:
+	$(call METAL_LIST,[lmap net $$metal(routed) {db_name $$net}]) > $(FLOW_BUILD)/reports/metal_nets.txt
+	PICTURE_DB=$(FLOW_BUILD)/6_1_metal.odb PICTURE_NETS=$(FLOW_BUILD)/reports/metal_nets.txt \
+	  PICTURE_CELLS="$$($(call METAL_LIST,[lmap {name group kind} $$metal(spares) {set name}]))" \
+	  PICTURE_PNG=$(FLOW_BUILD)/reports/metal $(OPENROAD) -threads 1 -python flow/image_eco.py
+
 test-picture:
 	@message=$$(PICTURE_DB=$(FLOW_BUILD)/no_such.odb PICTURE_PNG=$(FLOW_BUILD)/reports/no_such.png \
 	  $(OPENROAD) -threads 1 -python flow/image_units.py 2>&1) && { echo "picture ran without a database"; exit 1; }; \

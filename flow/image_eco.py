@@ -2,7 +2,9 @@
 # and one window around new delay cells with the routed wires in colour and
 # the held wires in grey
 # PICTURE_DB=FILE PICTURE_NETS=FILE PICTURE_PNG=PREFIX openroad -python flow/image_eco.py
-# writes PREFIX_die.png and PREFIX_window.png
+# writes PREFIX_die.png and PREFIX_window.png. With PICTURE_CELLS naming
+# instances (separated by spaces) the pictures show a metal patch: those
+# cells in place of the ECO's delay cells.
 
 import os
 import sys
@@ -29,9 +31,18 @@ with open(nets_file) as listing:
 missing = [name for name in routed if block.findNet(name) is None]
 if missing:
     sys.exit(f"image_eco: {len(missing)} listed nets are not in the database, {missing[0]} among them")
-new_cells = [inst for inst in block.getInsts() if inst.getName().startswith("eco_hold_")]
-if not new_cells:
-    sys.exit("image_eco: the database holds no ECO delay cell")
+cell_names = os.environ.get("PICTURE_CELLS", "").split()
+if cell_names:
+    new_cells = [block.findInst(name) for name in cell_names]
+    if None in new_cells:
+        sys.exit(f"image_eco: {cell_names[new_cells.index(None)]} is not in the database")
+    change, cells_text = "metal patch", "spare cells that the metal patch uses"
+else:
+    new_cells = [inst for inst in block.getInsts() if inst.getName().startswith("eco_hold_")]
+    if not new_cells:
+        sys.exit("image_eco: the database holds no ECO delay cell")
+    change, cells_text = "ECO", "ECO delay cells"
+new_names = {inst.getName() for inst in new_cells}
 
 layer_colours = {"M1": 0x9aa5b1, "M2": 0x2b6cb0, "M3": 0x2f855a, "M4": 0xc05621,
                  "M5": 0x6b46c1, "M6": 0x319795, "M7": 0x97266d}
@@ -83,7 +94,7 @@ def draw(png, window, held, legend):
     macro_layer = layer(0xe2e8f0, 0x718096)
     for inst in block.getInsts():
         rect = inst.getBBox()
-        if not inside(rect) or inst.getName().startswith("eco_hold_"):
+        if not inside(rect) or inst.getName() in new_names:
             continue
         master = inst.getMaster()
         if master.isBlock():
@@ -157,8 +168,8 @@ def draw(png, window, held, legend):
 
 die = block.getDieArea()
 draw(f"{prefix}_die.png", (die.xMin(), die.yMin(), die.xMax(), die.yMax()), False,
-     [(f"{len(routed)} nets routed by the ECO (M2 blue, M3 green, M4 orange, M5 violet)", 0x2b6cb0),
-      (f"{len(new_cells)} delay cells placed by the ECO", 0xe53e3e)])
+     [(f"{len(routed)} nets routed by the {change} (M2 blue, M3 green, M4 orange, M5 violet)", 0x2b6cb0),
+      (f"{len(new_cells)} {cells_text}", 0xe53e3e)])
 
 # The window around the new cell with the most routed wire near it
 half_x, half_y = int(7 * dbu), int(4.5 * dbu)
@@ -176,9 +187,21 @@ inner = [inst for inst in new_cells
          if die.xMin() + half_x <= inst.getBBox().xMin() <= die.xMax() - half_x
          and die.yMin() + half_y <= inst.getBBox().yMin() <= die.yMax() - half_y]
 count, cx, cy = max(routed_near(inst) for inst in (inner or new_cells))
+if cell_names:
+    # The metal patch's window: its cells with 20 um round them, in the
+    # die's proportions
+    margin = 20 * dbu
+    xs = [x for inst in new_cells for x in (inst.getBBox().xMin(), inst.getBBox().xMax())]
+    ys = [y for inst in new_cells for y in (inst.getBBox().yMin(), inst.getBBox().yMax())]
+    cx, cy = (min(xs) + max(xs)) // 2, (min(ys) + max(ys)) // 2
+    half_x = max((max(xs) - min(xs)) // 2 + margin, int(((max(ys) - min(ys)) // 2 + margin) * 1.4))
+    half_y = int(half_x / 1.4)
+    cx = min(max(cx, die.xMin() + half_x), die.xMax() - half_x)
+    cy = min(max(cy, die.yMin() + half_y), die.yMax() - half_y)
+    count = len(new_cells)
 draw(f"{prefix}_window.png", (cx - half_x, cy - half_y, cx + half_x, cy + half_y), True,
-     [("wires that the ECO routed (M2 blue, M3 green, M4 orange)", 0x2b6cb0),
+     [(f"wires that the {change} routed (M2 blue, M3 green, M4 orange)", 0x2b6cb0),
       ("held wires, as the route stage left them", 0xa0aec0),
-      ("ECO delay cells", 0xe53e3e)])
-print(f"image_eco: {len(routed)} routed nets, {len(new_cells)} delay cells, window at "
+      (cells_text, 0xe53e3e)])
+print(f"image_eco: {len(routed)} routed nets, {len(new_cells)} {cells_text}, window at "
       f"({cx / dbu:.1f}, {cy / dbu:.1f}) um with {count} of them")
