@@ -209,11 +209,11 @@ last column says whether the covering test or run is in place.
        runs through spare buffers in segments of at most about 50 um.
      - Sign-off ``electrical`` on release 1.2's layout; release 1.2's run
        record gives the net's segments, their lengths and slews.
-     - run 13, a trial on a copy of release 1.1's build: the net runs
-       through ``spare_74_inv_0``, ``spare_22_buf_0`` and
+     - in place for release 1.2 (run 14, 81f511f, SIGNOFF PASS): the net
+       runs through ``spare_74_inv_0``, ``spare_22_buf_0`` and
        ``spare_32_buf_0`` in segments of 5.8, 39.1, 35.2 and 23.6 um
-       routed, worst slew 47.2 ps at SS, and ``electrical`` passed; open
-       until release 1.2's own run
+       routed, worst slew 47.2 ps at SS and 27.5 ps at FF, and
+       ``electrical`` passed (run 13's trial gave the same)
    * - R3-2
      - high
      - No single net enables allocation. Each slot's ``wrong`` feeds six
@@ -228,9 +228,11 @@ last column says whether the covering test or run is in place.
        every mode.
      - release 1.1 (run 12, ebf11fe, SIGNOFF PASS): +75.5 and +175.6 ps
        at SS through the two gates on the final layout (run 11: +80.7 and
-       +168.9 ps); run 13 (trial): through input ``B`` of the patched gates
-       +387.7 and +477.6 ps at SS, hold +108.8 ps at FF; open until release
-       1.2's own run
+       +168.9 ps); release 1.2 (run 14, 81f511f, SIGNOFF PASS): through
+       input ``B`` of the patched gates +387.7 and +477.6 ps of setup at SS
+       and +108.8 ps of hold at FF at worst, the same in func, capture and
+       mbist, and no path in shift; through input ``A`` +75.4 and +175.4 ps
+       at SS
    * - R3-3
      - high
      - The ECO stage replaces each touched net's whole wire and routes it on
@@ -244,11 +246,11 @@ last column says whether the covering test or run is in place.
      - Release 1.2's ECO route, and a layer-by-layer comparison of the
        release 1.1 and 1.2 GDS, seen to fail once on a changed M5 shape;
        sign-off ``frozen`` with the held masks named.
-     - run 13, a trial on a copy of release 1.1's build: 7 nets routed on
-       M2 to M4 with 45,898 held, no marker; ``make check-gds-layers``
-       found only M1 to M4 and V1 to V3 changed, and fails as it should on
-       a moved M5 wire; ``frozen`` passed; open until release 1.2's own
-       run
+     - in place for release 1.2 (run 14, 81f511f, SIGNOFF PASS): 7 nets
+       routed on M2 to M4 with 45,898 held, no marker; the layer
+       comparison in ``make signoff`` found only M1 to M4 and V1 to V3
+       changed, and ``make test-gds-layers`` fails as it should on a moved
+       M5 wire; ``frozen`` passed with 0 changes in each of its 17 items
    * - R3-4
      - medium
      - A synchronizer built from spare flops escapes the shift-mode hold
@@ -264,7 +266,9 @@ last column says whether the covering test or run is in place.
      - in place for release 1.1 (run 12, ebf11fe): ``crossings`` and
        ``slack`` in shift passed, the scan description names 156 spare
        flops, none at a chain's end, and ``make check-spares`` passed on
-       the final database
+       the final database; release 1.2 (run 14) used no spare flop, added
+       no crossing (``crossings`` passed) and kept release 1.1's chains
+       flop for flop
    * - R3-5
      - medium
      - Tiles of 20 um leave a corner 20 um from its group, and the macro
@@ -281,4 +285,6 @@ last column says whether the covering test or run is in place.
      - in place for release 1.1 (run 12, ebf11fe): every cell within
        20 um of each function on the final database (worst 19.36 um;
        18.98 um placed in run 11, whose placement run 12 repeats); the
-       failing case fails as it should in CI
+       failing case fails as it should in CI. Release 1.2 (run 14): the
+       spares left after the patch still reach every cell within 20 um
+       (worst 19.36 um)

@@ -105,5 +105,7 @@ RTL, bench and model taken from the patched copy. The rest is release
 
 ``make eco-signoff`` synthesizes the patched copy, runs the metal patch on
 release 1.1's final database if it is not there, and then the sign-off run
-with ``--record``, as ``make signoff`` does, whose log is
-build/signoff_1_2.log.
+with ``--record``, whose log is build/signoff_1_2.log. ``make signoff``
+runs the same steps after release 1.1's sign-off (``make signoff-1-2``),
+with the project's checks on the patch's netlist and layout beside the
+sign-off run.

@@ -176,3 +176,18 @@ of setup uncertainty; placement timing uses ideal clocks and estimated wires.
      - 0 router markers; deck: none beyond the stock rules
      - 7,715 (3 of the 1,014 spare cells in use)
      - `13_metal_trial.rst`
+   * - 14
+     - 81f511f (release 1.2; release 1.1 rebuilt)
+     - one make signoff from an empty build folder that builds release 1.1
+       (equal to run 12 byte for byte, SIGNOFF PASS) and then release
+       1.2's metal patch (3 spares, 11 pins moved, 7 nets routed on M2 to
+       M4 with 45,898 held) and its sign-off run: SIGNOFF PASS, ``frozen``
+       with no cell changed and M5 to M9 unchanged, every project check
+       passing on both releases, 2 h 17 min
+     - +16.3 (sign-off, both releases)
+     - 0
+     - +7.8 at FF (sign-off, both releases)
+     - 0
+     - 0 router markers; deck: none beyond the stock rules
+     - 7,715 (3 of the 1,014 spare cells in use in release 1.2)
+     - `14_release.rst`

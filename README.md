@@ -23,6 +23,38 @@ in [runs/](runs/README.rst).
 
 ## Status
 
+**Release 1.2 is commit 81f511f.** Release 1.2 is release 1.1 changed in
+metal alone: `CTRL` bit 3 becomes allocation disable, and the ring `ID`
+and TAP `IDCODE` read 0x4D425012 and 0x3BD00A1F. Run 14 was one `make
+signoff` from an empty build folder at that commit, with every thread
+count pinned, in 2 h 17 min: it built release 1.1 (its databases equal to
+run 12's byte for byte), signed it off (`SIGNOFF PASS`, 28 checks), then
+made release 1.2's metal patch on release 1.1's final database in 5.4 min
+and signed it off on its own configuration, `signoff/bpu_1_2.toml`
+(`SIGNOFF PASS`, 29 checks, `signoff/pending` empty). `frozen` found no
+change to ports, pins, pin order, outline, placement, base layers, clock
+tree or M5 to M9 and V4 to V8, and no cell added, removed, resized or
+moved; `equiv` proved the layout equal to the patched RTL's resynthesis
+and `rtl` to the patched RTL. The patch uses three spares
+(`spare_74_inv_0`, `spare_22_buf_0`, `spare_32_buf_0`), moves eleven pins
+and routes seven nets on M2 to M4 with 45,898 held; the GDS differs from
+release 1.1's on M1 to M4 and V1 to V3 alone. The allocation-disable net
+runs in segments of 5.8, 39.1, 35.2 and 23.6 um with a worst slew of
+47.2 ps at SS, and the patched paths have +387.7 ps of setup at SS and
++108.8 ps of hold at FF. Every project check passed on release 1.2's
+netlist and layout: the four-state runs, the floorplan and clock report,
+the spares (those in use driven, the reach of those left 19.36 um at
+worst), the scan shift with chains equal to release 1.1's, and the BIST
+reading `IDCODE` 0x3BD00A1F and naming macros 7 and 12
+([runs/14_release.rst](runs/14_release.rst), figures in
+[runs/signoff.csv](runs/signoff.csv), picture of the patch in
+[runs/14_metal.png](runs/14_metal.png)). On that build `signoff run signoff/bpu_1_2.toml --release` passed (30
+checks, `record` among them), and `make views-1-2` with `make
+views-check-1-2` passed in all four modes; release 1.2's LEF is release
+1.1's to the byte. Every
+figure of the table below is the same on release 1.2 but for those that
+the run record lists (wire 422.47 mm, the patched paths).
+
 **Release 1.1 is commit ebf11fe.** Run 12 was one `make signoff` from an
 empty build folder at that commit, with every thread count pinned, in
 1 h 56 min: `SIGNOFF PASS` (28 checks, `signoff/pending` empty), and every
@@ -62,8 +94,11 @@ route to the nets that the edit touched, f9f7f8f raised the ECO's hold
 margin to 12 ps, 6f91cf4 changed the RTL and the placement for release
 1.1, 8ce48fb lets a bounded route that leaves markers run again with the
 held nets that they name, 9eb081e added the slew stage after the ECO, and
-ebf11fe set the global-route margins. The commits after ebf11fe change no
-input of `make signoff`.
+ebf11fe set the global-route margins. The commits after ebf11fe up to
+81f511f add release 1.2 and change no input of release 1.1's databases,
+which run 14 rebuilt at 81f511f equal to run 12's. The commits after
+81f511f add the metal patch's picture and change documents and records
+only.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -124,23 +159,20 @@ failing case; the slack report through the allocation gates (+75.5 ps at
 SS); the scan description's spare flops; the ECO's second bounded attempt,
 which cleared run 11's markers; the views check's handling of nets without
 load; the global-route repair's slew and setup margins, which took run
-11's slew miss away; the documents.
+11's slew miss away; the documents. Release 1.2 (run 14 at 81f511f,
+its release run and its views): the RTL, bench and model as patches on
+release 1.1's (`eco/`), with the design and bench checks on the patched
+copy in CI; the metal patch on release 1.1's final database, every spare
+and pin named, routed on M2 to M4 with every other wire held, timed at
+both corners in every mode; the GDS comparison layer by layer with its
+failing case on a moved M5 wire; release 1.2's sign-off configuration with
+`frozen`; the project's checks on release 1.2's netlist and layout, the
+spare check's handling of spares in use with its failing case in CI, and
+the BIST's failing case on release 1.1's `IDCODE`; one `make signoff`
+that builds and signs off both releases.
 
 Open:
 
-- Release 1.2, the change in metal alone on release 1.1, is not made. Its
-  pieces are on main: the RTL, bench and model patches (`eco/`, `make
-  eco-src` and `make eco-bench`, both in CI), the metal patch on release
-  1.1's final database (`make metal`, every spare and pin named in
-  `eco/metal_changes.tcl`, routed on M2 to M4 with every other wire held),
-  the GDS comparison layer by layer (`make check-gds-layers`) and release
-  1.2's sign-off configuration (`signoff/bpu_1_2.toml`, `make eco-signoff`).
-  Run 13 tried them on a copy of run 12's build and gave `SIGNOFF PASS` on
-  release 1.2's configuration, `frozen` and `equiv` among its 29 checks
-  ([runs/13_metal_trial.rst](runs/13_metal_trial.rst)). Still to do: `make
-  signoff` building release 1.1 and then the patch from an empty build
-  folder at one commit, the project's checks on release 1.2's netlist and
-  layout, its release run and views, its record and `--record`.
 - Release 1.1's pins are placed by its own placement, on the same edges,
   layers and order as 1.0's but not at 1.0's positions, which the plan
   keeps. Holding them at 1.0's positions needs the pins placed from a
@@ -209,16 +241,27 @@ Listed weaknesses:
 - The bench has twelve runs, the sign-off tool's most; a new case must share
   a run.
 - CI took 23.5 to 31.7 minutes on the machines of runs 08 to 10, over the
-  20 aimed at. On the machine of runs 11 to 13, a trial of `.ci/run` from
-  a clean clone at 7a931de with an empty home passed in 11.8 minutes, alone
-  on the machine, with release 1.2's source checks in it; placement there
-  takes about 6 minutes of it.
+  20 aimed at. On the machine of runs 11 to 14, a trial of `.ci/run` from
+  a clean clone at 1936a3e with an empty home passed in 12.1 minutes, with
+  release 1.2's source checks and the spare check's case for spares in use
+  in it, and only one thread of release 1.2's release run beside it;
+  placement there takes about 6 minutes of it.
 - No ATPG tool is installed on this machine, so stuck-at coverage is not
   measured.
 - In release 1.1's placement the unused cell of each revision and version
   tie pair lies 48 to 173 um from the read logic, not beside it, because
   nothing pulls an unconnected cell toward its pair. Release 1.2's re-tied
-  nets are therefore up to 188 um long (run 13). They carry constants.
+  nets are therefore up to 188 um long (runs 13 and 14). They carry
+  constants.
+- The floorplan check on release 1.2's final database counts fill and tap
+  cells in its SLVT share (0.4%), so the figure is not comparable with
+  release 1.1's, taken before fill (0.8%); the patch adds and resizes no
+  cell, so 1.1's share stands (run 14).
+- The sign-off tool counts 75 fewer logic cells in release 1.2 (36,384)
+  than in 1.1 (36,459) though no placed cell changed; why was not traced.
+  In run 14 `5_1_grt.odb` also differs from run 12's in bytes while its
+  DEF, its guides and every later database are equal; which data differs
+  was not found.
 - The keep attribute on the synchronizer registers, which holds the
   reserved bits' flops, leaves twelve inverters that synthesis put on
   inverted flop outputs to drive the kept register names; they drive
@@ -271,9 +314,12 @@ platform (`$FLOW_HOME/platforms/asap7`), and installs `jq` and `make` itself.
     make ci              # the test command: what CI runs
     make place           # synthesis, floorplan, scan, placement into build/flow
     make check-floorplan # the placed design against the floorplan targets
-    make signoff         # every stage to GDS, the sign-off run and the project's checks
+    make signoff         # release 1.1's stages to GDS, sign-off run and checks, then release 1.2's
+    make signoff-1-1     # release 1.1's sign-off run and the project's checks on its final layout
+    make signoff-1-2     # release 1.2's resynthesis, metal patch, sign-off run and the project's checks on it
     make views           # GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, scan description
     make views-check     # the Liberty models against flat timing at SS and FF, and the LEF's pins
+    make views-1-2 views-check-1-2  # the same for release 1.2's layout, in build/views_1_2
     make picture         # macros, cells by unit and pins of the final layout
     scripts/xcheck.sh    # four-state run: no control output unknown after reset
     scripts/xcheck.sh netlist  # the same on the newest netlist, from unknown, random and all-ones macros
@@ -300,16 +346,33 @@ with its failing case, the four-state check on the placed netlist with its
 failing case, the scan shift on the placed netlist, and the power feed-point
 check with its failing case.
 
-`make signoff` runs every stage to GDS, then `signoff run` with every group
-(recording its figures in `runs/signoff.csv`), then the project's own checks
-on the final netlist and layout: the four-state checks, the clock report, the
-floorplan check, the feed-point check, the scan shift and the memory BIST.
-The sign-off run and the project's checks run side by side. Run 12 took
-1 h 56 min from an empty build folder: 1 h 36 min to GDS, 53.5 min of it in
-detailed route on 12 threads, and 20.3 min for the sign-off run. The same
-steps took run 08 3 h 57 min on a slower machine. The feed points in `signoff/bpu.toml` are
+`make signoff` builds both releases. For release 1.1 (`make signoff-1-1`)
+it runs every stage to GDS, then `signoff run` with every group (recording
+its figures in `runs/signoff.csv`), then the project's own checks on the
+final netlist and layout: the four-state checks, the clock report, the
+floorplan check, the feed-point check, the spares, the allocation gates'
+timing, the scan shift and the memory BIST. For release 1.2 (`make
+signoff-1-2`) it copies and patches the sources (`make eco-src`),
+synthesizes the patched RTL for the equivalence check, makes the metal
+patch on release 1.1's final database (`make metal`) and runs `signoff run
+signoff/bpu_1_2.toml` with `--record`, with the project's checks on the
+patch's netlist and layout beside it: the GDS layers against release 1.1's,
+the four-state runs, the clock report, the floorplan check, the spares
+(those that the patch uses driven, the reach of those left), the
+allocation gates' timing, the scan shift with its chains compared with
+release 1.1's, and the memory BIST with release 1.2's `IDCODE`, which must
+fail with release 1.1's. Release 1.2 runs even when a check of release 1.1
+fails, and the target fails if either does. Each sign-off run and its
+project's checks run side by side. Run 14 took 2 h 17 min for both
+releases from an empty build folder: 1 h 37 min to release 1.1's GDS,
+53.9 min of it in detailed route on 12 threads, 17.7 min for release 1.1's
+sign-off run, 5.7 min for release 1.2's sources, resynthesis and metal
+patch, and 16.7 min for release 1.2's sign-off run. Run 12 took 1 h 56 min
+for release 1.1 alone, and run 08 3 h 57 min on a slower machine. The feed points in `signoff/bpu.toml` are
 written by `scripts/bump_sources.tcl` from the floorplan.
 
 The release run is `signoff run signoff/bpu.toml --release` on the build of
 `make signoff`, then `make views` and `make views-check`; on runs 08 and 12
-they ran beside its sign-off run.
+they ran beside its sign-off run. Release 1.2's is `signoff run
+signoff/bpu_1_2.toml --release -D flow=build/flow`, then `make views-1-2`
+and `make views-check-1-2`, which ran after run 14's `make signoff`.

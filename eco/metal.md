@@ -79,6 +79,8 @@ the vias from M4 up have the same shapes as in 1.1.
 `make metal` runs `eco/metal.sh` in `$(FLOW_BUILD)`, which must hold 1.1's
 `6_final.odb`. It writes `6_1_metal.odb`, `.def`, `.gds` and `.v`, and the
 reports `metal_plan.txt`, `metal_edit.txt`, `metal_route.txt`,
-`metal_finish.txt` and `metal_timing_<corner>_func.txt`. `make test-metal`
+`metal_finish.txt` and `metal_timing_<corner>_<mode>.txt` for SS and FF in
+func, capture, mbist and shift, the four modes of a corner side by side on
+two threads each. `make test-metal`
 shows the checks failing on 1.1's netlist, on an unpruned wire and on a
 changed M5 shape.
