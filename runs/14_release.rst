@@ -284,8 +284,11 @@ patched RTL. ``coverage`` on the patched RTL read 99.7% of lines (719 of
 19 of 20 in control, with mutant 108 of the BIST surviving as in release
 1.1; the bench, with release 1.2's allocation case in ``test=one_bank``,
 passed its 17 items. The sign-off tool counts 36,384 logic cells in
-release 1.2's design, against 36,459 in release 1.1's; no placed cell was
-added or removed (``frozen``, goals).
+release 1.2's design, against 36,459 in release 1.1's, though no placed
+cell was added or removed (``frozen``, goals): it counts them, buffers and
+ties aside, in the netlist that ``synth`` names, which for release 1.2 is
+the patched RTL's resynthesis for ``equiv`` (42,215 cells against 1.1's
+41,681), not the layout.
 
 Project checks on release 1.2
 -----------------------------
@@ -438,12 +441,13 @@ for those databases, which run 14 rebuilt to the byte.
 Findings
 --------
 
-- The floorplan check on release 1.2's final database counts the fill and
-  tap cells among the cells of its SLVT share (1,365 of 362,716, 0.4%),
-  while release 1.1's check runs on the ECO's database before fill (370 of
-  45,691, 0.8%). The patch adds and resizes no cell (``frozen``), so
-  release 1.1's share stands, but the figure on release 1.2 is not
-  comparable.
+- The floorplan check on release 1.2's final database counted the fill
+  cells among the cells of its SLVT share (1,365 of 362,716, 0.4%), while
+  release 1.1's check runs on the ECO's database before fill (370 of
+  45,691, 0.8%). After run 14 the check leaves fill out as it leaves taps
+  out; run again at that commit on run 14's ``5_3_eco.odb``,
+  ``6_final.odb`` and ``6_1_metal.odb`` it reads 370 of 45,691 (0.8%) on
+  each, and ``make test-check-floorplan`` still fails as it should.
 - Release 1.1's unused tie cells lie 48 to 173 um from their read logic,
   so the re-tied identification nets are up to 188 um long (run 13).
 - ``5_1_grt.odb`` differs from run 12's in bytes though its DEF and guides
@@ -453,8 +457,6 @@ Findings
 Not run
 -------
 
-- A trace of why the sign-off tool counts 75 fewer logic cells in release
-  1.2 than in 1.1 while no placed cell changed.
 - A trace of the output-hold path to ``ftq_valid`` that gained slack in
   release 1.2.
 - Release 1.1's release run and views at 81f511f: its databases are run

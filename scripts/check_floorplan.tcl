@@ -221,12 +221,13 @@ if {[llength $problems]} {
   pass layers "signals on M1 to $top_signal, supply mesh on [join $route(power_layers) { and }]"
 }
 
-# Vt: SLVT on at most 28% of the cells
+# Vt: SLVT on at most 28% of the cells, taps and fill apart, so that the
+# share is the same before and after fill
 set cells 0
 set slvt 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[[$inst getMaster] isBlock] || [is_tap $inst]} {
+  if {[[$inst getMaster] isBlock] || [is_tap $inst] || $master in $fill(cells)} {
     continue
   }
   incr cells

@@ -97,8 +97,9 @@ held nets that they name, 9eb081e added the slew stage after the ECO, and
 ebf11fe set the global-route margins. The commits after ebf11fe up to
 81f511f add release 1.2 and change no input of release 1.1's databases,
 which run 14 rebuilt at 81f511f equal to run 12's. The commits after
-81f511f add the metal patch's picture and change documents and records
-only.
+81f511f add the metal patch's picture, leave fill out of the floorplan
+check's SLVT share (370 of 45,691 on run 14's databases before and after
+fill, as in the table), and change documents and records.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -253,15 +254,9 @@ Listed weaknesses:
   nothing pulls an unconnected cell toward its pair. Release 1.2's re-tied
   nets are therefore up to 188 um long (runs 13 and 14). They carry
   constants.
-- The floorplan check on release 1.2's final database counts fill and tap
-  cells in its SLVT share (0.4%), so the figure is not comparable with
-  release 1.1's, taken before fill (0.8%); the patch adds and resizes no
-  cell, so 1.1's share stands (run 14).
-- The sign-off tool counts 75 fewer logic cells in release 1.2 (36,384)
-  than in 1.1 (36,459) though no placed cell changed; why was not traced.
-  In run 14 `5_1_grt.odb` also differs from run 12's in bytes while its
-  DEF, its guides and every later database are equal; which data differs
-  was not found.
+- In run 14 `5_1_grt.odb` differs from run 12's in bytes while its DEF,
+  its guides and every later database are equal; which data differs was
+  not found.
 - The keep attribute on the synchronizer registers, which holds the
   reserved bits' flops, leaves twelve inverters that synthesis put on
   inverted flop outputs to drive the kept register names; they drive
