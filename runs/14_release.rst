@@ -392,12 +392,19 @@ From the two sign-off runs' reports and the project's checks in run 14:
      - 1 h 37 min to GDS, 17.7 min sign-off
      - 5.7 min to the patch and its timing, 16.7 min sign-off
 
-Of the 96 ``slack`` items, 57 differ from release 1.1's in the last digit
-or two, by at most 2.6 ps (the output path above), since extraction sees
-the new and pruned wires beside their neighbours. Four name another path:
-the worst output hold at SS in each mode was +89.9 ps to ``ftq_valid`` in
-release 1.1 and is +92.0 ps to ``ring_out_valid`` in release 1.2, so
-``ftq_valid``'s path gained at least 2.0 ps. That path was not traced.
+Of the 96 ``slack`` items, 57 differ from release 1.1's, by at most
+2.6 ps. Inside the block the differences are fractions of a picosecond,
+since extraction sees the new and pruned wires beside their neighbours.
+The port paths moved most, for another reason: the constraints set the
+port budgets of ``clk`` against the register whose clock arrival is
+nearest the mean of the ``clk`` registers, and on release 1.2's
+extraction that register is ``u_nfp.entry[0].data_q[0]_reg`` in place of
+``u_update.wr_data[112]_reg`` (the sign-off run's ``sta.tsv`` for func at
+SS). The output paths of ``clk`` therefore moved by the difference of the
+two registers' clock arrivals: the worst output setup at SS by +2.6 ps,
+and the worst output hold at SS, +89.9 ps to ``ftq_valid`` in release
+1.1, is now +92.0 ps to ``ring_out_valid``, a ``ring_clk`` port, in every
+mode.
 
 The release run and the views
 -----------------------------
@@ -457,7 +464,5 @@ Findings
 Not run
 -------
 
-- A trace of the output-hold path to ``ftq_valid`` that gained slack in
-  release 1.2.
 - Release 1.1's release run and views at 81f511f: its databases are run
   12's, whose release run and views passed.
