@@ -243,10 +243,10 @@ Listed weaknesses:
   a run.
 - CI took 23.5 to 31.7 minutes on the machines of runs 08 to 10, over the
   20 aimed at. On the machine of runs 11 to 14, a trial of `.ci/run` from
-  a clean clone at 1936a3e with an empty home passed in 12.1 minutes, with
-  release 1.2's source checks and the spare check's case for spares in use
-  in it, and only one thread of release 1.2's release run beside it;
-  placement there takes about 6 minutes of it.
+  a clean clone at 6062632 with an empty home passed in 10.5 minutes,
+  alone on the machine, with release 1.2's source checks and the spare
+  check's case for spares in use in it (12.1 minutes at 1936a3e with one
+  thread of another run beside it); placement takes about 6 minutes of it.
 - No ATPG tool is installed on this machine, so stuck-at coverage is not
   measured.
 - In release 1.1's placement the unused cell of each revision and version
