@@ -272,6 +272,14 @@ module bpu (
     wire [3:0]   be_ckpt_ras_ptr;
     wire [38:1]  be_ckpt_ras_top;
     wire         be_accept;
+    wire         second_valid;
+    wire         second_thread;
+    wire [202:0] second_record;
+    wire         second_accept;
+    wire [1:0]   be_pending;
+    wire         redir_accept;
+    wire         redir_accept_thread;
+    wire [4:0]   redir_accept_ftq_idx;
 
     // Update to tables and uBTB
     wire         hold;
@@ -404,6 +412,11 @@ module bpu (
         .be_ckpt_ras_ptr  (be_ckpt_ras_ptr),
         .be_ckpt_ras_top  (be_ckpt_ras_top),
         .be_accept        (be_accept),
+        .second_valid     (second_valid),
+        .second_thread    (second_thread),
+        .second_record    (second_record),
+        .second_accept    (second_accept),
+        .be_pending       (be_pending),
         .trn_next_thread  (trn_next_thread),
         .trn_next_pc      (trn_next_pc),
         .trn_valid        (trn_valid),
@@ -489,7 +502,15 @@ module bpu (
         .be_ckpt_phist         (be_ckpt_phist),
         .be_ckpt_ras_ptr       (be_ckpt_ras_ptr),
         .be_ckpt_ras_top       (be_ckpt_ras_top),
-        .be_accept             (be_accept)
+        .be_accept             (be_accept),
+        .second_valid          (second_valid),
+        .second_thread         (second_thread),
+        .second_record         (second_record),
+        .second_accept         (second_accept),
+        .be_pending            (be_pending),
+        .accept                (redir_accept),
+        .accept_thread         (redir_accept_thread),
+        .accept_ftq_idx        (redir_accept_ftq_idx)
     );
 
     bpu_tables u_tables (
@@ -613,9 +634,9 @@ module bpu (
         .f3_ftq_ckpt_phist   (f3_ftq_ckpt_phist),
         .f3_ftq_ckpt_ras_ptr (f3_ftq_ckpt_ras_ptr),
         .f3_ftq_ckpt_ras_top (f3_ftq_ckpt_ras_top),
-        .be_accept           (be_accept),
-        .be_thread           (be_thread),
-        .be_ftq_idx          (be_ftq_idx),
+        .be_accept           (redir_accept),
+        .be_thread           (redir_accept_thread),
+        .be_ftq_idx          (redir_accept_ftq_idx),
         .ftq_valid           (ftq_valid),
         .ftq_thread          (ftq_thread),
         .ftq_idx             (ftq_idx),

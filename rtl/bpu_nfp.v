@@ -4,7 +4,7 @@
 // uBTB entry, and each entry has already worked out which slot it would take,
 // so after the one-hot select only AND-OR muxes remain: the upper address bits
 // come from copies of the PC formed beside the compare. The block for the next
-// F0 is then chosen from the waiting table redirects, the back-end redirect,
+// F0 is then chosen from the waiting table redirects, the back-end redirects,
 // the fresh table redirect and an ordinary block of each eligible thread.
 module bpu_nfp #(
     parameter UBTB_ENTRIES = 26
@@ -96,6 +96,11 @@ module bpu_nfp #(
     input  [3:0]   be_ckpt_ras_ptr,
     input  [38:1]  be_ckpt_ras_top,
     output         be_accept,
+    input          second_valid,
+    input          second_thread,
+    input  [202:0] second_record,
+    output         second_accept,
+    input  [1:0]   be_pending,
 
     input          trn_next_thread,
     input  [16:1]  trn_next_pc,
@@ -351,27 +356,39 @@ module bpu_nfp #(
     wire [RECORD_BITS-1:0] tr_record = {tr_ftq_idx, tr_target, tr_taken, tr_kind, tr_ret_addr, tr_ckpt_ghist, tr_ckpt_phist, tr_ckpt_ras_ptr, tr_ckpt_ras_top};
     wire [RECORD_BITS-1:0] be_record = {be_ftq_idx, be_target, be_taken, be_kind, be_ret_addr, be_ckpt_ghist, be_ckpt_phist, be_ckpt_ras_ptr, be_ckpt_ras_top};
 
-    wire       tr_live = tr_valid & (tr_epoch == epoch_q[2*tr_thread +: 2]);
-    wire [1:0] waiting_go = waiting_valid_q & credit_one_q & {2{ready}};
+    // A back-end redirect of a thread, queued in either entry, cancels that
+    // thread's table redirects at once: the waiting one is dropped and a fresh
+    // one is not kept. A waiting table redirect therefore goes first only
+    // against the other thread's back-end redirect. The second queue entry is
+    // offered only when its thread differs from the head's, and goes when the
+    // head cannot.
+    wire       tr_live = tr_valid & (tr_epoch == epoch_q[2*tr_thread +: 2]) & ~be_pending[tr_thread];
+    wire [1:0] waiting_go = waiting_valid_q & ~be_pending & credit_one_q & {2{ready}};
     wire       be_go = be_valid & credit_one_q[be_thread] & ready;
+    wire       second_go = second_valid & credit_one_q[second_thread] & ready;
     wire       tr_go = tr_live & credit_one_q[tr_thread] & ready;
     wire       select_waiting0 = waiting_go[0];
     wire       select_waiting1 = waiting_go[1] & ~waiting_go[0];
     wire       select_be = be_go & ~(|waiting_go);
-    wire       select_tr = tr_go & ~(|waiting_go) & ~be_go;
-    wire       redirect = (|waiting_go) | be_go | tr_go;
-    wire       redirect_thread = select_waiting1 | (select_be & be_thread) | (select_tr & tr_thread);
-    wire       store_tr = tr_live & ~select_tr & ~(select_be & (be_thread == tr_thread));
+    wire       select_second = second_go & ~(|waiting_go) & ~be_go;
+    wire       select_tr = tr_go & ~(|waiting_go) & ~be_go & ~second_go;
+    wire       select_back = select_be | select_second;
+    wire       back_thread = select_second ? second_thread : be_thread;
+    wire       redirect = (|waiting_go) | be_go | second_go | tr_go;
+    wire       redirect_thread = select_waiting1 | (select_be & be_thread) | (select_second & second_thread) | (select_tr & tr_thread);
+    wire       store_tr = tr_live & ~select_tr;
 
     wire [RECORD_BITS-1:0] redirect_record = ({RECORD_BITS{select_waiting0}} & waiting_record_q[RECORD_BITS-1:0])
                                            | ({RECORD_BITS{select_waiting1}} & waiting_record_q[2*RECORD_BITS-1:RECORD_BITS])
                                            | ({RECORD_BITS{select_be}} & be_record)
+                                           | ({RECORD_BITS{select_second}} & second_record)
                                            | ({RECORD_BITS{select_tr}} & tr_record);
     wire [4:0]  redirect_idx = redirect_record[202:198];
     wire [38:1] redirect_target = redirect_record[197:160];
 
     assign kill = {redirect & redirect_thread, redirect & ~redirect_thread};
     assign be_accept = select_be;
+    assign second_accept = select_second;
 
     // Liveness of the F0 block
     wire live = ic_valid_q & (f0_epoch_q == epoch_q[2*ic_thread_q +: 2]) & ~kill[ic_thread_q];
@@ -382,8 +399,8 @@ module bpu_nfp #(
     wire [1:0] ordinary;
     wire [1:0] from_register;
 
-    assign busy[0] = (tr_raise & ~tr_raise_thread) | (tr_valid & ~tr_thread) | waiting_valid_q[0] | (be_valid & ~be_thread);
-    assign busy[1] = (tr_raise & tr_raise_thread) | (tr_valid & tr_thread) | waiting_valid_q[1] | (be_valid & be_thread);
+    assign busy[0] = (tr_raise & ~tr_raise_thread) | (tr_valid & ~tr_thread) | waiting_valid_q[0] | be_pending[0];
+    assign busy[1] = (tr_raise & tr_raise_thread) | (tr_valid & tr_thread) | waiting_valid_q[1] | be_pending[1];
     assign eligible = active_q & credit_three_q & ~busy & {2{ready & ~hold}};
     assign ordinary[0] = ~redirect & eligible[0] & (~eligible[1] | last_thread_q);
     assign ordinary[1] = ~redirect & eligible[1] & (~eligible[0] | ~last_thread_q);
@@ -396,7 +413,7 @@ module bpu_nfp #(
     wire        chosen = redirect | (|ordinary);
     wire        chosen_thread = redirect ? redirect_thread : ordinary[1];
     wire [4:0]  chosen_idx = redirect ? redirect_idx + 5'd1 : next_idx_q[5*chosen_thread +: 5];
-    wire [1:0]  chosen_epoch = epoch_q[2*chosen_thread +: 2] + {1'b0, select_be};
+    wire [1:0]  chosen_epoch = epoch_q[2*chosen_thread +: 2] + {1'b0, select_back};
     wire [38:1] chosen_addr = redirect_target
                             | ({38{from_register[0]}} & pc_q[37:0])
                             | ({38{from_register[1]}} & pc_q[75:38])
@@ -472,10 +489,10 @@ module bpu_nfp #(
                 last_thread_q <= ordinary[1];
             end
             for (t = 0; t < 2; t = t + 1) begin
-                if (select_be && (be_thread == t[0])) begin
+                if (select_back && (back_thread == t[0])) begin
                     active_q[t] <= 1'b1;
                 end
-                if ((select_be && (be_thread == t[0])) || (tr_raise && (tr_raise_thread == t[0]))) begin
+                if ((select_back && (back_thread == t[0])) || (tr_raise && (tr_raise_thread == t[0]))) begin
                     epoch_q[2*t +: 2] <= epoch_q[2*t +: 2] + 2'd1;
                 end
                 if (live && (ic_thread_q == t[0])) begin
@@ -505,10 +522,10 @@ module bpu_nfp #(
             waiting_valid_q <= 2'b00;
             waiting_record_q <= {2*RECORD_BITS{1'b0}};
         end else begin
-            if (select_waiting0) begin
+            if (select_waiting0 || be_pending[0]) begin
                 waiting_valid_q[0] <= 1'b0;
             end
-            if (select_waiting1) begin
+            if (select_waiting1 || be_pending[1]) begin
                 waiting_valid_q[1] <= 1'b0;
             end
             // Written out per thread, since the slang reader in Yosys sizes a
@@ -533,8 +550,8 @@ module bpu_nfp #(
 
     // A thread may restore this cycle: any of its redirects is waiting,
     // whether or not credits let it go
-    assign restore_pending[0] = waiting_valid_q[0] | (be_valid & ~be_thread) | (tr_valid & ~tr_thread);
-    assign restore_pending[1] = waiting_valid_q[1] | (be_valid & be_thread) | (tr_valid & tr_thread);
+    assign restore_pending[0] = waiting_valid_q[0] | be_pending[0] | (tr_valid & ~tr_thread);
+    assign restore_pending[1] = waiting_valid_q[1] | be_pending[1] | (tr_valid & tr_thread);
 
     assign restore_valid = redirect;
     assign restore_thread = redirect_thread;

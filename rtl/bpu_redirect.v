@@ -1,4 +1,8 @@
-// Back-end redirect link, two-entry queue and east crossing register
+// Back-end redirect link, two-entry queue and east crossing register.
+// Both entries are offered to the selection: the head, and the second entry
+// when it belongs to the other thread, so that one thread waiting for credits
+// does not hold up the other thread's redirect. Redirects of one thread keep
+// their order.
 module bpu_redirect (
     input          clk,
     input          rst_n,
@@ -28,7 +32,17 @@ module bpu_redirect (
     output [13:0]  be_ckpt_phist,
     output [3:0]   be_ckpt_ras_ptr,
     output [38:1]  be_ckpt_ras_top,
-    input          be_accept
+    input          be_accept,
+
+    output         second_valid,
+    output         second_thread,
+    output [202:0] second_record,
+    input          second_accept,
+
+    output [1:0]   be_pending,
+    output         accept,
+    output         accept_thread,
+    output [4:0]   accept_ftq_idx
 );
 
     // The oldest history bits of the checkpoint fall out in the restore and are not kept
@@ -59,6 +73,7 @@ module bpu_redirect (
     reg [RECORD_BITS-1:0] second_record_q;
 
     wire head_free = ~head_valid_q | be_accept;
+    wire second_free = ~second_valid_q | second_accept;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -71,24 +86,41 @@ module bpu_redirect (
             head_record_q <= second_valid_q ? second_record_q : west_record_q;
             second_valid_q <= second_valid_q & west_valid_q;
             second_record_q <= west_record_q;
-        end else if (!second_valid_q) begin
+        end else if (second_free) begin
             second_valid_q <= west_valid_q;
             second_record_q <= west_record_q;
         end
     end
 
+    // The second entry may pass the head only when the threads differ
+    wire head_thread = head_record_q[RECORD_BITS-1];
+    wire second_thread_q = second_record_q[RECORD_BITS-1];
+
+    assign second_valid = second_valid_q & (second_thread_q != head_thread);
+    assign second_thread = second_thread_q;
+    assign second_record = second_record_q[RECORD_BITS-2:0];
+
+    // A thread with a back-end redirect in either entry
+    assign be_pending[0] = (head_valid_q & ~head_thread) | (second_valid_q & ~second_thread_q);
+    assign be_pending[1] = (head_valid_q & head_thread) | (second_valid_q & second_thread_q);
+
+    // The redirect taken this cycle, for the flush towards the queue
+    assign accept = be_accept | second_accept;
+    assign accept_thread = second_accept ? second_thread_q : head_thread;
+    assign accept_ftq_idx = second_accept ? second_record_q[RECORD_BITS-2 -: 5] : head_record_q[RECORD_BITS-2 -: 5];
+
     // Credits: the depth once the tables are first ready, then one per accepted redirect
     reg [1:0] grant_q;
     reg       credit_q;
 
-    wire grant = ready & (grant_q != 2'd0) & ~be_accept;
+    wire grant = ready & (grant_q != 2'd0) & ~accept;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             grant_q <= 2'd2;
             credit_q <= 1'b0;
         end else begin
-            credit_q <= be_accept | grant;
+            credit_q <= accept | grant;
             if (grant) begin
                 grant_q <= grant_q - 2'd1;
             end
