@@ -38,6 +38,13 @@ git archive "$release12" rtl design.json eco/rtl.patch | tar -x -C "$old" \
   || fail "cannot read rtl/, design.json and eco/rtl.patch of $release12"
 patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- -d "$old" -i eco/rtl.patch \
   > "$out/release12_patch.log" || fail "eco/rtl.patch of $release12 does not apply to its rtl/"
+
+# The redirect repair of release 2.0 on release 1.2's RTL: release 1.2 lets
+# a waiting table redirect go ahead of its own thread's back-end redirect and
+# queues the back-end redirects of both threads in one order. The comparison
+# covers everything else.
+patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- -d "$old" -i "$PWD/tests/lockstep/redirect_repair.patch" \
+  > "$out/redirect_repair.log" || fail "tests/lockstep/redirect_repair.patch does not apply to release 1.2's rtl/"
 mapfile -t old_files < <(jq -r '.files[]' "$old/design.json" | sed "s|^|$old/|")
 
 # Release 2.0's identification values in the copy of release 1.2: ring ID
@@ -177,7 +184,7 @@ done
 
 if [ $mode = rtl ]; then
   if [ ${#failed[@]} = 0 ]; then
-    echo "LOCKSTEP PASS: release 2.0 equal to release 1.2 at every output in ${#runs[@]} runs, $clk_total clk cycles"
+    echo "LOCKSTEP PASS: release 2.0 equal to release 1.2 with the redirect repair at every output in ${#runs[@]} runs, $clk_total clk cycles"
     exit 0
   fi
   fail "${#failed[@]} of ${#runs[@]} runs differ or did not pass (${failed[*]}), first ${failed[0]}: $first_result"
