@@ -11,16 +11,16 @@ include flow/flow.mk
   views-check test-views-check test-views-lef pin-table check-pin-table test-pin-table picture test-picture \
   check-eco-wires test-eco-wires eco-picture
 
-# Continuous integration: the sources, bench and mutants, the proofs, the
-# flow through global placement, the constraints on the placed design, and
-# the floorplan and scan targets. Three parts side by side: the bench and
-# mutants on 5 jobs, the proofs and RTL checks on one, the flow on its 8
-# threads.
+# Continuous integration: the sources, bench, coverage and mutants, the
+# proofs, the flow through global placement, the constraints on the placed
+# design, and the floorplan and scan targets. Three parts side by side: the
+# bench, coverage and mutants on 5 jobs, the proofs and RTL checks on one,
+# the flow on its 8 threads.
 ci:
 	$(MAKE) -j 3 --output-sync=target ci-bench ci-rtl ci-flow
 
 ci-bench:
-	$(SIGNOFF) -j 5 --only lock,design,bench,mutants --out build/signoff/ci-bench
+	$(SIGNOFF) -j 5 --only lock,design,bench,mutants,coverage --out build/signoff/ci-bench
 
 ci-rtl:
 	$(MAKE) prove-mutants prove-tap-release xcheck test-xcheck lockstep test-lockstep
