@@ -137,9 +137,15 @@ last column says whether the covering test or run is in place.
      - low
      - Two redirects, or a redirect and the bank hold, meet in one cycle, and
        only one fetch address leaves per cycle.
-     - Priority: a table redirect that has waited once, back-end redirect,
-       fresh table redirect, ordinary block; the hold never delays a redirect.
-     - ``test=redirects``, both redirects in one cycle.
+     - Priority: a table redirect that has waited once, the back-end
+       redirect at the head of the queue, the second queued back-end redirect
+       when it belongs to the other thread, fresh table redirect, ordinary
+       block. A queued back-end redirect cancels its own thread's table
+       redirects. The hold never delays a redirect.
+     - ``test=redirects``, both redirects in one cycle; ``test=credits``, a
+       back-end redirect while its own thread's table redirect waits for the
+       last queue credit, and one behind the other thread's queued redirect
+       that has no credit.
      - in place
    * - R2-1
      - medium
@@ -309,7 +315,7 @@ last column says whether the covering test or run is in place.
        opens on ``trn_valid`` (or reset). A stack row opens on the F0
        thread's push row (the F0 thread and its pointer + 1 equal to the
        row) or on any waiting redirect of its thread (``restore_pending``,
-       from ``waiting_valid_q``, ``be_valid`` and ``tr_valid``). The stack
+       from ``waiting_valid_q``, ``be_pending`` and ``tr_valid``). The stack
        enable thus uses the set of waiting redirects rather than the exact
        restore terms, which also depend on credits, priority and epoch, and
        opens in some cycles that write nothing. No skew is put on the rows.
@@ -337,9 +343,12 @@ last column says whether the covering test or run is in place.
        cannot grow, so sign-off need not catch it. The review took the
        locked ``test=returns`` run to pass such a fault, because the other
        thread keeps a thread's return two cycles behind its call.
-     - Release 2.0's ports are cycle-equal to release 1.2's.
-       ``scripts/lockstep.sh`` builds release 1.2's RTL (commit 81f511f's
-       rtl/ with its eco/rtl.patch, given release 2.0's revision and
+     - Release 2.0's ports are cycle-equal to release 1.2's, apart from
+       three cases of redirect selection (*Specification of
+       mandevilla-bpu*, Release 2.0). ``scripts/lockstep.sh`` builds release
+       1.2's RTL (commit 81f511f's rtl/ with its eco/rtl.patch and
+       ``tests/lockstep/redirect_repair.patch``, which gives it release
+       2.0's redirect selection, and with release 2.0's revision and
        version) and release 2.0's side by side in one wrapper, runs the
        bench's twelve runs and a lone thread's call followed at once by its
        return (``tests/lockstep/lone_return_tb.sv``), and compares every
@@ -354,7 +363,7 @@ last column says whether the covering test or run is in place.
        test-lockstep``, which writes a pushed row a cycle late
        (``tests/cases/lockstep_ras_late.sed``) and must fail, first at
        ``ic_addr`` in the lone return and in that bench's own check.
-     - in place: on the RTL of 68ee005 the 13 runs are equal over 81,043
+     - in place: on the RTL of 8a8928e the 13 runs are equal over 81,041
        ``clk`` cycles, and the fault fails 4 of the 13 (``test=returns``,
        ``test=ring``, ``test=random +seed=3`` and the lone return). The
        comparison in a full ``make signoff``: run 16 (to come)

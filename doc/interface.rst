@@ -8,8 +8,13 @@ the specification. Addresses are instruction addresses ``pc[38:1]``; bit 0 of a
 ``x[38:1]`` therefore carries 38 bits.
 
 Release 2.0 behaves at every port exactly as release 1.2 does, cycle for
-cycle, at 1.0 GHz or at 900 MHz. Only its identification values differ
-(Identification, below).
+cycle, at 1.0 GHz or at 900 MHz, except for its identification values
+(Identification, below) and three cases of redirect selection. In release
+1.2 a thread's queued back-end redirect cancels the thread's waiting or
+fresh table redirect only when it is taken, a back-end redirect queued
+behind one of the other thread waits while that thread has no credit, and a
+thread whose back-end redirect is queued behind one of the other thread can
+still start ordinary blocks. Collisions, below, gives release 2.0's rules.
 
 Clocks and resets
 -----------------
@@ -82,7 +87,7 @@ the logic behind the port is ready.
    * - ``be_redir_``
      - back end to bpu
      - 2
-     - core reset and the table clear (256 + 4 cycles)
+     - core reset and the table clear (256 + 3 cycles)
    * - ``upd_``
      - back end to bpu
      - 6
@@ -108,6 +113,11 @@ not wait for the instruction cache or the queue to drain. A redirect target
 waits only when both reserved credits of its thread are already held by
 earlier redirect targets that the receiver has not freed, which takes three
 redirects of one thread with no block of that thread freed in between.
+
+The bpu counts a pulse on ``ic_credit`` or ``ftq_credit`` from the second
+cycle after ``rst_n`` rises, so a partner must not return one earlier. A
+credit on the pins in cycle *n* can carry a block on ``ic_`` in cycle
+*n* + 3.
 
 West edge: back-end redirect
 ----------------------------
@@ -168,8 +178,10 @@ pushes ``ret_addr``, a return pops. The queue index of the target block is
 back-end redirect, which gives its start address.
 
 A redirect on the pins in cycle *P* puts its target on ``ic_`` in cycle
-*P* + 3, or *P* + 4 when it meets a table redirect that has already waited one
-cycle. Either way it is within the four-cycle limit.
+*P* + 3, or *P* + 4 after a collision (Collisions, below). Either way it is
+within the four-cycle limit. The redirect is queued from cycle *P* + 2 until
+the cycle before its target is on ``ic_``. At most two are queued, in
+arrival order.
 
 West edge: resolved update
 --------------------------
@@ -232,7 +244,7 @@ branches do not fit this form is sent as the part that does. The uBTB takes
 the update two cycles after it is on the pins. The table writes that it causes
 enter a six-entry buffer and go to the macros in the first cycle when their
 bank is not being read, oldest first. An update that changes no table entry
-frees its credit at once.
+returns its credit on ``upd_credit`` two cycles after it is on the pins.
 
 East edge: fetch address
 ------------------------
@@ -297,9 +309,15 @@ left on ``ic_``, carrying the tables' final answer.
    * - ``ftq_hit``
      - 1
      - the uBTB described the block
-   * - ``ftq_br_valid``, ``ftq_br_offset``, ``ftq_br_taken``
-     - 2, 8, 2
-     - the conditional slots and their final directions
+   * - ``ftq_br_valid``, ``ftq_br_offset``
+     - 2, 8
+     - the conditional slots
+   * - ``ftq_br_taken``
+     - 2
+     - bit *s* is the final direction of valid slot *s*, from its provider's
+       counter when ``CTRL`` bit 1 is set and the uBTB hit, and otherwise from
+       the uBTB's counter. It is given whether or not the slot fits and
+       whether or not slot 0 is taken, and is 0 for a slot that is not valid
    * - ``ftq_jmp_valid``, ``ftq_jmp_offset``, ``ftq_jmp_kind``
      - 1, 4, 2
      - the jump slot
@@ -321,8 +339,11 @@ left on ``ic_``, carrying the tables' final answer.
      - back-end flush: drop every entry of the thread younger than
        ``ftq_flush_idx``
 
-``ftq_flush_*`` and a table redirect on ``ftq_redir_valid`` are separate, and
-both can be asserted in one cycle, for the same thread or for different ones.
+Every back-end redirect gives one flush, with its thread and
+``be_redir_ftq_idx``, in the cycle in which its target is on ``ic_``. This
+includes a thread's first redirect after reset. ``ftq_flush_*`` and a table
+redirect on ``ftq_redir_valid`` are separate, and both can be asserted in one
+cycle, for the same thread or for different ones.
 A back-end flush always comes after every transfer of the blocks that it
 drops. Blocks that a redirect squashes inside the bpu before they reach
 ``ftq_`` never appear there, and their credits stay with the bpu.
@@ -380,7 +401,7 @@ Latencies
      - 3
    * - ``rst_n`` released
      - first west credit
-     - 2 + 256 + 2
+     - 2 + 256 + 1 (256 + 1 with ``test_mode`` = 1)
 
 Collisions
 ----------
@@ -390,13 +411,22 @@ Collisions
 
    * - requests
      - outcome
-   * - a back-end redirect and a table redirect in one cycle
+   * - a back-end redirect and a table redirect of different threads in one
+       cycle
      - the back-end redirect goes first and the table redirect the cycle after,
-       unless the table redirect has already waited one cycle, in which case it
-       goes first. A back-end redirect of thread *t* cancels every table
-       redirect of thread *t* that has not left.
-   * - two back-end redirects in consecutive cycles
-     - taken in order, one per cycle
+       unless the table redirect has already waited, in which case it goes
+       first
+   * - a back-end redirect and a table redirect of one thread
+     - the back-end redirect cancels every table redirect of its thread that
+       has not left, from the cycle in which it is queued. A waiting table
+       redirect of the thread is dropped, and no table redirect of the thread
+       is taken or kept while the back-end redirect is queued
+   * - two table redirects that have waited, one of each thread
+     - thread 0's goes first
+   * - two back-end redirects queued
+     - taken in arrival order, one per cycle, except that when they belong to
+       different threads and the earlier one's thread has no credit, the later
+       one goes first
    * - a redirect and the bank hold
      - the redirect goes ahead; the hold applies to the next ordinary block
    * - a table update and a read in one bank
@@ -409,15 +439,23 @@ Collisions
    * - an update and a lookup of one uBTB entry in one cycle
      - the lookup sees the old entry and the next cycle sees the new one
    * - a ring write and the core's use of that register
-     - the core sees the new value three to four core cycles later; blocks
+     - the core sees the new value three to four core cycles later. Blocks
        predicted and updates entering the update buffer in between use the
-       old value, and which block or update sees it first is free
+       old value, and which block or update sees it first is free. The bits
+       cross one by one, so when a write changes several bits the core can
+       use any mix of old and new bits for one core cycle. For example,
+       ``HOLD`` going from 7 to 8 can act as 0 or as 15 in that cycle
    * - BIST started while predicting
-     - no new block is started; after four cycles the BIST takes every macro.
-       Updates are accepted and their table writes are dropped. Prediction
-       resumes with cleared tables when the BIST ends
+     - no new block is started, and after four cycles the BIST takes every
+       macro. Updates are accepted and their table writes are dropped.
+       Prediction resumes with cleared tables when the BIST ends. An update
+       keeps its table writes when the tables are ready in the cycle after it
+       is on the pins. After a run they are ready from the first cycle in
+       which a block can be chosen, and that block is on ``ic_`` one cycle
+       later
    * - ``ic_`` or ``ftq_`` credits of a thread at zero
-     - the thread starts no block; a redirect target of the thread waits too
+     - the thread starts no block, and a redirect target of the thread waits
+       too. It does not hold up a redirect of the other thread
    * - credits at their maximum
      - a credit beyond the depth is a protocol error of the receiver; the count
        saturates at the depth
@@ -483,7 +521,7 @@ held in the stop when ``ring_rst_n`` falls is lost.
      - read
      - ``0x4D42_5020`` in release 2.0
      - bits 31:8 ``0x4D4250``, bits 7:0 the revision (Identification,
-       below)
+       below). A write is acknowledged and ignored
    * - 1
      - ``CTRL``
      - read/write
@@ -495,8 +533,8 @@ held in the stop when ``ring_rst_n`` falls is lost.
      - ``HOLD``
      - read/write
      - ``0x8``
-     - bits 3:0, cycles an update may wait for its bank before a hold; 0 acts
-       as 1
+     - bits 3:0, cycles an update may wait for its bank before a hold (0 acts
+       as 1). Bits 31:4 read 0
    * - 3
      - ``SCRATCH``
      - read/write
@@ -509,9 +547,10 @@ held in the stop when ``ring_rst_n`` falls is lost.
      - writes are acknowledged and ignored
 
 With ``CTRL`` bit 0 clear every lookup misses, so fetch is sequential. With
-bit 1 clear the tables never redirect, and ``ftq_br_taken`` gives the uBTB's
-directions. With bit 2 clear a return is predicted to its stored
-target like any other jump, and not taken when that target is out of reach.
+bit 1 clear the tables never redirect. With bit 2 clear a return is
+predicted to its stored target like any other jump, and not taken when that
+target is out of reach. The return stack still pushes and pops with the bit
+clear, and only the prediction of returns ignores it.
 
 With bit 3 set (from release 1.2), an update whose provider was wrong allocates
 no table entry and decrements no useful counter in place of an allocation.
@@ -549,7 +588,10 @@ the falling edge of ``tck``, as do the update stages.
        (Identification, below); selected after reset
    * - ``MBIST_CTRL``
      - ``1000``
-     - 1 bit, start. A 0 to 1 change of the updated value starts one BIST run
+     - 1 bit, start. A 0 to 1 change of the updated value starts one BIST
+       run. A 0 to 1 change while a run or the table clear is in progress is
+       ignored, and the run or clear completes. Capture-DR loads the updated
+       value
    * - ``MBIST_STATUS``
      - ``1001``
      - 16 bits, read only: bit 0 done, bit 1 pass, bits 15:2 fail flag of
@@ -558,11 +600,17 @@ the falling edge of ``tck``, as do the update stages.
      - ``1111`` and every other code
      - 1 bit
 
-The fail flags and pass are captured only while done is seen in the ``tck``
-domain, and read 0 otherwise. Macros 0 to 11 are T1 bank 0, T1 bank 1, T2
-bank 0 and so on to T6 bank 1, and macros 12 and 13 are the base banks 0 and 1.
-A BIST run takes 10 x 256 core cycles plus a few for the pipeline. Done stays
-set until the next start or core reset.
+Macros 0 to 11 are T1 bank 0, T1 bank 1, T2 bank 0 and so on to T6 bank 1,
+and macros 12 and 13 are the base banks 0 and 1. A BIST run takes 10 x 256
+core cycles plus a few for the pipeline. Done stays set until the next start
+or core reset.
+
+Done reaches the ``tck`` domain through a synchronizer, and pass and the
+fail flags read 0 while done is not seen there. A core reset clears done,
+pass and the flags at once, but done as seen in the ``tck`` domain only two
+``tck`` cycles later. Within two ``tck`` cycles after a core reset takes
+effect, ``MBIST_STATUS`` can therefore read done with pass and every flag 0
+(``0x0001``), and must be read again.
 
 Identification
 --------------

@@ -35,6 +35,10 @@ its last instruction. Offsets count 2-byte units from the block start, so an
 offset is 4 bits. When the back end meets a block that does not fit this form
 it reports the part that does.
 
+Address arithmetic is modulo 2\ :sup:`38`. The value one above the highest
+``pc[38:13]`` is zero, and the fall-through and the next 32-byte boundary
+wrap the same way.
+
 The next-fetch predictor
 ------------------------
 
@@ -99,27 +103,42 @@ block is shifted into the thread's global history.
 Threads and selection
 ^^^^^^^^^^^^^^^^^^^^^
 
-A thread is idle after reset until its first back-end redirect. Each cycle one
-block is chosen for F0 of the next cycle, by this priority:
+A thread is idle after reset until its first back-end redirect. Back-end
+redirects wait in a two-entry queue after the west input register, in
+arrival order. Each cycle one block is chosen for F0 of the next cycle, by
+this priority:
 
-#. a table redirect that has already waited one cycle;
-#. a back-end redirect;
+#. a table redirect that has already waited, thread 0's before thread 1's;
+#. the back-end redirect at the head of the queue;
+#. the second back-end redirect in the queue, when it belongs to the other
+   thread;
 #. a table redirect that has just been raised;
 #. an ordinary block of an eligible thread, alternating when both are eligible.
 
-A thread is eligible for an ordinary block when it is active, has no redirect
-raised or waiting, holds at least three ``ic_`` and three ``ftq_`` credits,
-the tables are ready and the bank hold is not asserted. A redirect target
-needs one credit of each. The flags for one and for three credits of each
-thread are registers beside the counts (``credit_one_q``,
-``credit_three_q``), loaded from both outcomes of the thread choice, so that
-the redirect and thread choice start from registers. They always agree with
-the counts of the same cycle. The PC of the chosen thread is its last predicted
+Each redirect needs one ``ic_`` and one ``ftq_`` credit of its thread, and
+every candidate needs the tables ready. The second queue entry is offered
+only when its thread differs from the head's, so back-end redirects of one
+thread are taken in order. It goes ahead of the head when the head's thread
+has no credit and its own thread has one. A back-end redirect of thread *t*
+in either entry cancels *t*'s table redirects at once. A waiting table
+redirect of *t* is dropped, and one that reaches the selection while the
+back-end redirect is queued is neither taken nor kept. A table redirect
+that has waited therefore goes first only against the other thread's
+back-end redirect.
+
+A thread is eligible for an ordinary block when it is active, has no table
+redirect raised, registered or waiting and no back-end redirect in either
+queue entry, holds at least three ``ic_`` and three ``ftq_`` credits, the
+tables are ready and the bank hold is not asserted. The flags for one and
+for three credits of each thread are registers beside the counts
+(``credit_one_q``, ``credit_three_q``), loaded from both outcomes of the
+thread choice, so that the redirect and thread choice start from registers.
+They always agree with the counts of the same cycle. The PC of the chosen thread is its last predicted
 next address, taken straight from the loop when that thread was at F0 in this
 cycle, so a lone thread predicts every cycle. The four-cycle and six-cycle
-limits hold with this order because a back-end redirect of a thread cancels
-every table redirect of that thread, so with two threads each kind of redirect
-waits at most one cycle.
+limits hold with this order because a queued back-end redirect cancels
+every table redirect of its own thread, so with two threads each kind of
+redirect waits at most one cycle.
 
 Squash
 ^^^^^^
@@ -179,7 +198,7 @@ registers alone. It opens on the row that a push of the F0 thread would
 write (that thread's stack at its pointer + 1), whether or not the block
 pushes, and on every row of a thread that has a redirect waiting
 (``restore_pending``: a waiting table redirect, a back-end redirect of the
-thread in the east register, or the thread's registered table redirect).
+thread in either queue entry, or the thread's registered table redirect).
 The push and restore decisions then choose at each flop's D input between
 the pushed address, the restored top entry, the return address of a
 restored call, and hold. The row is written in the same cycle as the push
@@ -257,10 +276,10 @@ the indices in the metadata and the bank of ``upd_pc[5]``.
 The uBTB is trained by every update. The update's block is looked up by start
 address and thread in a second compare port, so that a block never holds two
 entries. A hit rewrites that entry. A miss takes the lowest invalid entry, or
-else the entry under a round-robin pointer, which then steps. Each slot's
-counter steps toward the resolved direction when the entry hit and held the
-same slot at the same offset, and otherwise starts at 0 for taken and -1 for
-not taken. ``tgt_hi``, ``pft`` and ``carry`` are computed from the update's
+else the entry under a round-robin pointer, which then steps. The pointer
+resets to entry 0. Each slot's counter steps toward the resolved direction
+when the entry hit and held the same slot at the same offset, and otherwise
+starts at 0 for taken and -1 for not taken. ``tgt_hi``, ``pft`` and ``carry`` are computed from the update's
 addresses.
 
 The training compare is made one cycle early, from the update unit's input
@@ -341,8 +360,8 @@ Block B is at F0 in the cycle when the ``ic_`` register holds its address.
      - east
 
 A table redirect leaves ``ic_`` at F0 + 5, or F0 + 6 when it waits once. A
-back-end redirect is registered at the west edge in cycle R, crosses to an
-east register in R + 1, where it is chosen and restores history and return
+back-end redirect is registered at the west edge in cycle R, enters the
+queue in R + 1, where it is chosen and restores history and return
 stack, and its target is on ``ic_`` in R + 2 (R + 3 when it waits once). The
 pins saw it in R - 1, so the limit of four cycles is met with one to spare.
 While the tables are not ready no block is chosen, redirects included.
@@ -365,8 +384,10 @@ two-flop synchronizer, and its rising edge starts a run. The tables stop
 being ready at once, and after four cycles, when F1 to F3 have drained, the
 BIST takes every macro through the wrappers' muxes. Done returns through a
 synchronizer, and pass and the flags are read only while done is seen in the
-``tck`` domain, so they are stable when captured. A passing run leaves every
-macro at zero, and the tables are ready again.
+``tck`` domain, so they are stable when captured. The exception is the two
+``tck`` cycles after a core reset, when done can still be seen with pass and
+every flag cleared (*Interface of bpu*, Test access port). A passing run
+leaves every macro at zero, and the tables are ready again.
 
 The BIST select (``u_mbist.select_q``) is not static in functional use. It
 is held through the 256-cycle table clear after every core reset, and its
@@ -567,11 +588,15 @@ by the stage in which they are valid.
        ``f3_base_idx[7:0]``, ``f3_base_word[31:0]``
    * - ``bpu_redirect``
      - ``bpu_nfp``
-     - ``be_valid`` and the fields of the head redirect, from the east
-       register; ``bpu_nfp`` answers with ``be_accept``
-   * - ``bpu_nfp``
+     - ``be_valid`` and the fields of the head of the queue, ``second_valid``,
+       ``second_thread`` and ``second_record`` for the second entry when its
+       thread differs from the head's, and ``be_pending[1:0]``, the threads
+       with a back-end redirect in either entry. ``bpu_nfp`` answers with
+       ``be_accept`` or ``second_accept``
+   * - ``bpu_redirect``
      - ``bpu_ftq_link``
-     - ``be_accept``, with the head's thread and index, for ``ftq_flush_*``
+     - ``accept``, ``accept_thread`` and ``accept_ftq_idx``, the back-end
+       redirect taken in this cycle from either entry, for ``ftq_flush_*``
    * - ``bpu_update``
      - ``bpu_tables``
      - the write of this cycle: ``wr_valid``, ``wr_bank``, ``wr_en[6:0]``
@@ -985,12 +1010,13 @@ Release 2.0
 
 Release 2.0 is a new set of base layers for a faster speed grade of the
 core. It is built to close at 1.0 GHz at SS with release 1.2's function,
+apart from three cases of redirect selection (below), and with its
 outline, pins and clock insertion, so that the chip can take it in release
 1.2's place, and the same layout is also signed off at 900 MHz with the
 specification's own limits. The cycle latencies, throughput, modes, test,
 SLVT share, routing layers and drop limit are unchanged. The bench is
-release 1.2's and stays as it was, so every gain comes from the design and
-none from the checks.
+release 1.2's with the two redirect cases added to its ``test=credits``
+run, so every gain in speed comes from the design and none from the checks.
 
 At 900 MHz release 1.1's worst path had +16.3 ps at SS (run 12), from
 ``u_nfp.ic_addr_q`` through the next-fetch loop to a return-stack clock-gate
@@ -1013,16 +1039,22 @@ path within 111 ps of the period. These are the changes:
   held to release 1.2's (Floorplan and clocking, above).
 * Each revision and version tie pair is placed side by side.
 
-The ports must be cycle-equal to release 1.2's, and ``make lockstep``
-(``scripts/lockstep.sh``) checks that. It builds release 1.2's RTL (commit
-81f511f's rtl/ with its eco/rtl.patch, given release 2.0's revision and
-version) beside release 2.0's in one wrapper, runs the bench's twelve runs
-and a lone thread's call followed at once by its return
-(``tests/lockstep/lone_return_tb.sv``), and compares every output 1 ps after
-both edges of ``clk``, ``ring_clk`` and ``tck``. ``make test-lockstep``
-shows it failing on a stack row written a cycle late. A difference is a
-change of function, which goes back to this specification and to the review
-table, not into the grade (*Design review*, R4-2).
+The ports must be cycle-equal to release 1.2's except in the redirect
+selection (Threads and selection, above). Release 1.2 cancels a thread's
+waiting or fresh table redirect only when the thread's back-end redirect is
+taken, never lets the second queue entry pass the head, and counts only the
+head against a thread's eligibility for ordinary blocks. ``make lockstep``
+(``scripts/lockstep.sh``) checks everything else. It builds release 1.2's
+RTL (commit 81f511f's rtl/ with its eco/rtl.patch, then
+``tests/lockstep/redirect_repair.patch`` for release 2.0's redirect
+selection, given release 2.0's revision and version) beside release 2.0's
+in one wrapper, runs the bench's twelve runs and a lone thread's call
+followed at once by its return (``tests/lockstep/lone_return_tb.sv``), and
+compares every output 1 ps after both edges of ``clk``, ``ring_clk`` and
+``tck``. ``make test-lockstep`` shows it failing on a stack row written a
+cycle late. Any other difference is a change of function, which goes back
+to this specification and to the review table, not into the grade
+(*Design review*, R4-2).
 
 ``make signoff`` builds release 2.0 and runs ``signoff/bpu_1ghz.toml`` and
 ``signoff/bpu.toml`` on the same layout, with the project's checks on the
