@@ -33,10 +33,12 @@ ci-flow:
 	$(MAKE) xcheck-netlist test-xcheck-netlist scan-shift
 	$(MAKE) bump-sources test-bump-sources test-clock-report
 
-# The BIST mutant that the sign-off run leaves alive is proved equal to the
-# RTL at every port; a mutant that does differ must fail the same proof
+# The BIST and return-stack mutants that the sign-off run leaves alive are
+# proved equal to the RTL at every port, the stack's under a restore relation
+# that is proved on bpu_nfp; mutants that do differ must fail the same proofs
 prove-mutants:
 	tests/proofs/mbist_mutants.py
+	tests/proofs/ras_mutants.py
 
 # The trst_n multicycle path at the falling-edge TAP registers: their values
 # after the first falling edge of the release do not depend on it, and the
