@@ -193,7 +193,13 @@ set cts(hold_cells) {*/HB*xp67_ASAP7_75t_L}
 # leaf, 12 ps here took 565 endpoints and 401 delay cells in 4 minutes on
 # run 05's placement, and routing cost run 05 about 9 ps at FF, so the ECO
 # stage has little or nothing left to close.
-set global_routing(layer_adjustment) {M2 0.55 M3 0.45 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
+# Run 17 at the stock-derived 0.55, 0.45, 0.25 and 0.15 left one gcell
+# column at x = 93 um, y = 35 to 80 um, one horizontal track short on M2, M4
+# and M6, where the west-to-east nets cross the middle band; the router's
+# rounds of dropping clock-net rules did not clear it in 73 minutes. A
+# trial 0.1 lower on every layer routed with no overflow after 12 extra
+# iterations in 3 minutes, at 35% of the resources overall.
+set global_routing(layer_adjustment) {M2 0.45 M3 0.35 M4 0.2 M5 0.1 M6 0.1 M7 0.1}
 set global_routing(congestion_iterations) 30
 # Run 11's worst setup slack, at return-stack clock-gate enables, read
 # +27.7 ps here, +15.5 ps as routed and +1.2 ps at sign-off: the ECO's
