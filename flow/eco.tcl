@@ -43,8 +43,8 @@ if {$corner eq "FF"} {
 } else {
   # Each endpoint with setup to spare gets the delay cells that its miss
   # needs; the edit session places them
-  set setup [sta::worst_slack -max]
-  puts [format "eco: func setup %.1f ps at SS" $setup]
+  set setup_slack [sta::worst_slack -max]
+  puts [format "eco: func setup %.1f ps at SS" $setup_slack]
   set list [open $build/reports/eco_endpoints.txt w]
   puts $list "# endpoint, delay cells ($eco(hold_cell), $eco(hold_cell_delay) ps each at FF)"
   set listed 0
@@ -64,7 +64,7 @@ if {$corner eq "FF"} {
   close $hold_list
   close $list
   puts "eco: $listed hold endpoints under $eco(hold_margin) ps at FF listed, $skipped without setup room"
-  if {$setup < 0} {
+  if {$setup_slack < 0} {
     puts "eco: func misses setup, which this stage does not repair"
   }
   if {!$eco(repair) || $listed == 0} {
