@@ -71,7 +71,8 @@ Link protocol
 
 Every data port is a valid/credit link. The sender may assert ``valid`` for one
 cycle for each credit that it holds, and the receiver returns a credit with a
-one-cycle pulse on ``credit`` when it frees the entry. Both ends register the
+one-cycle pulse on ``credit`` when it frees the entry. While ``valid`` is low
+the link's other fields may hold any value, unknown included. Both ends register the
 link, so a credit returns four cycles after the transfer that used it at the
 earliest. A sender starts at zero credits after its reset. A receiver grants
 its full depth, one credit per cycle, only after its own reset has ended and

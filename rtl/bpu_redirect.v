@@ -48,7 +48,12 @@ module bpu_redirect (
     // The oldest history bits of the checkpoint fall out in the restore and are not kept
     localparam RECORD_BITS = 204;
 
-    wire [RECORD_BITS-1:0] pin_record = {be_redir_thread, be_redir_ftq_idx, be_redir_target, be_redir_taken, be_redir_kind,
+    // The thread bit is held at 0 on an idle link. The queue compares the
+    // threads of its entries whether or not they are valid, and in the
+    // netlist an unknown thread there reaches the selection.
+    wire pin_thread = be_redir_valid & be_redir_thread;
+
+    wire [RECORD_BITS-1:0] pin_record = {pin_thread, be_redir_ftq_idx, be_redir_target, be_redir_taken, be_redir_kind,
                                          be_redir_ret_addr, be_redir_ckpt_ghist, be_redir_ckpt_phist,
                                          be_redir_ckpt_ras_ptr, be_redir_ckpt_ras_top};
 
