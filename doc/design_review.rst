@@ -333,7 +333,7 @@ last column says whether the covering test or run is in place.
        runs 15a and 15b the tree stage's worst setup at SS was +31.9 ps at
        a stack row gate enable without the row gates and +61.4 ps at a
        stack row's D input with them.
-       Signed-off timing, clock power and drop: run 16 (to come)
+       Signed-off timing, clock power and drop: release run (to come)
    * - R4-2
      - high
      - A stack row written a cycle late changes what the ports see: a lone
@@ -367,7 +367,7 @@ last column says whether the covering test or run is in place.
        runs are equal over 82,995 ``clk`` cycles, and the fault fails 4 of
        the 13 (``test=returns``,
        ``test=ring``, ``test=random +seed=3`` and the lone return). The
-       comparison in a full ``make signoff``: run 16 (to come)
+       comparison in a full ``make signoff``: release run (to come)
    * - R4-3
      - medium
      - The drop-in claim holds for the pins only. The chip balances its
@@ -392,7 +392,7 @@ last column says whether the covering test or run is in place.
        which must fail on a copy with ``ic_addr[5]`` moved 48 nm.
      - in place: the checks and their failing cases. The insertion at both
        corners, the padding and the LEF comparison on release 2.0's layout:
-       run 16 (to come)
+       release run (to come)
    * - R4-4
      - medium
      - The plan put the BIST mux in F2 with a 218 ps read and called the
@@ -413,4 +413,4 @@ last column says whether the covering test or run is in place.
        1.0 ns (``signoff/bpu_1ghz.toml``); the run record gives the slack of
        the F1 and F2 macro paths.
      - in place: the constraints. Slack and exceptions at 1.0 ns, and the
-       F1 and F2 macro paths' slack: run 16 (to come)
+       F1 and F2 macro paths' slack: release run (to come)

@@ -950,7 +950,7 @@ Budgets
      - (1000 - 450 - 35) / 1.05, for one register before the pin (596 ps
        at 900 MHz)
    * - power at the workload (typical)
-     - run 16 (to come)
+     - release run (to come)
      - the macros' Liberty power with 1.67 mW each on top at 1.0 GHz
        (23.4 mW for 14 macros), and the logic with the row gates' clock
        power. Release 1.1 read 77.6 mW at 900 MHz (run 12)
@@ -978,7 +978,7 @@ about 8,000 cells, mostly the hold muxes at the row flops, and about
 790 um2 of cell area (12.7% more standard-cell area). Its netlist therefore
 fills 56.45% of the fixed core at the floorplan (run 15b), against the 53%
 for which the core was sized, and stays within the placement density.
-Release 2.0's placed cell count is run 16's (to come).
+Release 2.0's placed cell count is the release run's (to come).
 
 RTL freeze
 ----------

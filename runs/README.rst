@@ -226,3 +226,14 @@ of setup uncertainty; placement timing uses ideal clocks and estimated wires.
        second; the third pass was running
      - not recorded
      - README (Status)
+   * - 17
+     - 8a8928e, resumed at e354380 and f68da44
+     - sign-off (the redirect repair's layout; the RTL then gained one
+       gate, so it is not a release)
+     - +18.3 at 1000 ps, +129.3 at 1111 ps
+     - 0
+     - +10.0 at FF
+     - 0 at global route (72 with the old layer adjustments)
+     - 1 (M2 corner spacing)
+     - 8,972.2
+     - `17_redirect.rst`

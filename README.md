@@ -10,13 +10,14 @@ behind an IEEE 1149.1 TAP. Release 2.0 is the core's 1.0 GHz speed grade
 pins and clock insertion; the same layout is also signed off at the
 specification's 900 MHz.
 
-![bpu, release 1.1: macros, standard cells by unit, spare groups and signal pins](runs/12_units.png)
+![bpu, run 17: macros, standard cells by unit, spare groups and signal pins](runs/17_units.png)
 
-The picture is drawn by `flow/image_units.py` from run 12's final database,
-release 1.1's layout; release 2.0's comes with run 16. The spare groups are
-magenta. Cells that synthesis left without a unit name take the unit of the
-nearest named cells through their nets. Release 1.0's picture is
-[runs/07_units.png](runs/07_units.png).
+The picture is drawn by `flow/image_units.py` (`make picture`) from run
+17's final database, the layout of release 2.0's RTL before its last
+change (Status, below). The spare groups are magenta. Cells that synthesis
+left without a unit name take the unit of the nearest named cells through
+their nets. Release 1.1's picture is [runs/12_units.png](runs/12_units.png)
+and release 1.0's [runs/07_units.png](runs/07_units.png).
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the review findings in
@@ -26,30 +27,70 @@ in [runs/](runs/README.rst).
 
 ## Status
 
-**Release 2.0 is not signed off yet.** Its sources, flow and checks are
-in place at commit 3dd95eb, and run 16, one `make signoff` from an empty
-build folder at that commit with every thread count pinned, is its release
-run. It had not finished when this work was handed in: detailed route
-had left 21,343 markers after its first pass and 2,864 after its second,
-with the third pass running (the first two took about 40 and 50 minutes
-on this machine with 12 threads, against 12.6 to 16.1 minutes in run 14),
-so setup as routed, the setup swaps, the hold ECO, GDS and both sign-off
-runs are still to come. Its figures so far:
+**Release 2.0 is not signed off.** Run 17
+([runs/17_redirect.rst](runs/17_redirect.rst)) laid out the RTL with the
+repaired redirect selection: one `make signoff` from an empty build folder
+at 8a8928e with every thread count pinned, stopped twice and resumed from
+its saved stages at e354380 (lower global-route layer adjustments) and
+f68da44 (a variable name in the ECO). Its final layout meets setup and hold
+in every mode at SS, TT and FF for the 1.0 GHz grade and for 900 MHz, and
+passes equivalence, LVS, gate-level simulation, crossings, constraints,
+coverage and mutants, but both sign-off runs fail (`SIGNOFF FAIL`), and so
+do two of the project's checks. The 900 MHz run also fails `record`,
+since its figures are a new layout's and the recorded row is release
+1.2's.
 
-| stage of run 16 (3dd95eb) | setup at SS, 1000 ps | hold at FF | note |
+| check on run 17's layout | limit | run 17 | configuration |
 |---|---|---|---|
-| placement, ideal clocks | +154.9 ps | not timed | |
-| clock trees, after repair | see [runs/15_tree.rst](runs/15_tree.rst) | | mean `clk` insertion 304.9 ps at SS and 195.9 ps at FF, estimated (the stage aims at 307.2 and 197.8) |
-| global route, after repair | +31.6 ps | -8.4 ps at one scan input | no overflow; no pin over the slew or load limit |
+| slew, sign-off `electrical` | 320 ps | 4 pins over at SS, worst 345.6 ps at `_65077_/A` | both |
+| load, sign-off `electrical` | 23.04 fF | one output at 23.53 fF at FF, `_65666_/Y` | both |
+| routing and DRC, sign-off `routing`, `drc` | no marker beyond the stock blocks' rules | one M2 corner-to-corner spacing (M2.S.6) at (117.60, 44.88) um between `net11254` and `net6998` | both |
+| clock pin slew, sign-off `clocks` | 60 ps at TT | 87.3 ps at `u_nfp.entry[15].data_q[84]_reg/CLK`, 41 of 10,839 pins over | both |
+| static IR drop on VSS, sign-off `ir` | 2.4% | 2.48% (17.4 mV) at `clkbuf_leaf_25_clk` | 1.0 GHz grade; 900 MHz passes |
+| four-state check on the final netlist, `scripts/xcheck.sh netlist` | no unknown control output | unknown from cycle 338, then the watchdog, from unknown, random and all-ones macros | |
+| mean clk insertion against release 1.2, `scripts/clock_report.tcl` | within 10 ps of 291.2 ps at SS | 273.2 ps, 18.0 ps short | |
+
+The four-state failure is the gate-level simulation's, not the design's.
+Synthesis split the queue's thread compare into terms in the head's thread
+bit and its inverse, and the bench drives the thread unknown on an idle
+link. Commit 7a1e8a9 holds the thread bit at 0 while `be_redir_valid` is
+low, and the placed netlist of that RTL passes the check (CI). The RTL
+here is therefore run 17's with one AND gate more at the west input, so
+run 17 is not this commit's layout, and the misses above stand in
+`signoff/pending` with their figures until the next `make signoff` makes
+and signs off this commit's layout. Every other project check passed on
+run 17's final netlist and layout: the scan shift (16 chains of 676 to
+677 flops), the memory BIST naming macros 7 and 12, the lockstep
+comparison, the spares, the floorplan, the feed points and the hand-off
+LEF's pins against release 1.2's.
+
+Run 17's timing through the stages, func mode:
+
+| stage | setup at SS | hold at FF | note |
+|---|---|---|---|
+| placement, ideal clocks, 1000 ps | +120.1 ps | not timed | |
+| global route, after repair, 1000 ps | +9.6 ps | +10.5 ps | no overflow; 2,182 hold buffers |
+| detailed route, 1000 ps | -20.6 ps, then +17.6 ps | +3.0 ps | the setup stage put 299 logic cells on SLVT |
+| sign-off, 1.0 GHz grade | +18.3 ps, `u_nfp.ic_thread_q` to `u_nfp.pc_q[54]` | +10.0 ps | 53 ECO delay cells; 95.3 mW at TT, 63.1 of it in the macros |
+| sign-off, 900 MHz | +129.3 ps, the same path | +10.0 ps | 85.9 mW at TT; VSS drop 2.23%, VDD 1.58% |
+
+The coverage of this commit's RTL, by the sign-off tool's `coverage` check
+in `make ci-bench` at 7a1e8a9, is 99.73% of lines (732 of 734) and 97.58%
+of branches (404 of 414), against 90% for each; run 17's sign-off runs
+read the same. The same call passes the bench (17 of 17) and mutants (29
+of 30, 20 of 20 in control, the survivor proved equal by `make
+prove-mutants`).
 
 Release 2.0 is the core's 1.0 GHz grade, built as a drop-in for release
-1.2: release 1.2's function at every port, cycle for cycle (`make
-lockstep`, 13 runs equal over 81,043 `clk` cycles), its outline, its pins
-(placed from `flow/pins.tcl`, release 1.2's list, and compared with its LEF
-by `make check-lef-pins`) and its clock insertion within 10 ps at SS and FF
-(`scripts/clock_report.tcl`). The changes, each in
-[doc/design_review.rst](doc/design_review.rst) (R4-1 to R4-4) and the
-specification's Release 2.0 section:
+1.2 with its outline, its pins (placed from `flow/pins.tcl`, release 1.2's
+list, and compared with its LEF by `make check-lef-pins`) and its clock
+insertion within 10 ps at SS and FF (`scripts/clock_report.tcl`), and with
+release 1.2's function except in three cases of redirect selection that
+release 1.2 gets wrong (*Interface of bpu*, opening and Collisions). `make
+lockstep` compares the two RTLs at every output in every cycle after
+giving release 1.2 the same repair: 13 runs equal over 82,995 `clk`
+cycles. The changes, each in [doc/design_review.rst](doc/design_review.rst)
+(R4-1 to R4-4) and the specification's Release 2.0 section:
 
 - release 1.2's RTL, bench and model patches folded into the sources; ring
   `ID` 0x4D425020 and `IDCODE` 0x4BD00A1F from tie-cell pairs, each pair
@@ -62,17 +103,14 @@ specification's Release 2.0 section:
   `signoff/bpu_1ghz.toml`, and the 900 MHz configuration
   (`signoff/bpu.toml`, design description from `make design-900`, the
   constraints' period from `CLK_PERIOD`);
-- clock gates of more than 60 registers split before the trees, which
-  brought the tree's mean insertion from 342.9 to 304.9 ps at SS
+- clock gates of more than 60 registers split before the trees
   ([runs/15_tree.rst](runs/15_tree.rst));
 - a second slew repair after the global route's incremental route, and a
   stage after detailed route (`5_2_setup`) in which the logic cells of func
   paths under 15 ps at SS take their SLVT variant.
 
-On release 2.0's RTL the sign-off tool's design, bench and mutant checks
-pass at 1.0 ns (bench 17 of 17, mutants 30 of 30 and 20 of 20 in control,
-one more proved equivalent), and so do the four-state check and the
-lockstep comparison with their failing cases.
+The redirect selection was repaired for both releases' faults (RTL
+freeze, below), with both cases in the bench's `test=credits` run.
 
 **Release 1.2 is commit 81f511f** (run 14, [runs/14_release.rst](runs/14_release.rst)):
 release 1.1 changed in metal alone, `SIGNOFF PASS` at 900 MHz with
@@ -129,7 +167,7 @@ hand-off views and their check; releases 1.0, 1.1 and 1.2, each signed off
 from one `make signoff` at its commit with its release run and views; the
 integration notes; CI. For release 2.0: the folded sources, the row gates
 and retiming, the identification from tie-cell pairs placed side by side
-(on run 16's global-route database the cells of a pair lie at most
+(on run 16's global-route database, the last measured, the cells of a pair lie at most
 1.30 um apart and a driving cell at most 1.25 um from its read logic, by
 `scripts/tie_pairs.tcl`, against 188 um in release 1.2), the lockstep
 comparison with release 1.2's RTL and its failing case, the pins placed
@@ -137,14 +175,37 @@ from release 1.2's list with the LEF pin check and its failing case (the
 open item of release 1.1 on pin positions), the clock report against
 release 1.2's insertion with root padding in the tree stage, the split
 clock gates, the 900 MHz configuration's design description and period
-variable, and the BIST and four-state benches at 1.0 ns.
+variable, and the BIST and four-state benches at 1.0 ns. For the redirect
+faults of releases 1.2 and 2.0: the repaired selection, both cases in the
+bench with their failure on the RTL before the repair, the rules in the
+interface and specification, and the lockstep comparison with the repair
+given to release 1.2. Coverage in CI's sign-off call, and thirteen
+corrections and added rules in the interface, specification and
+integration notes.
 
 Open:
 
-- Release 2.0's sign-off: both configurations' sign-off runs, the
-  project's checks on its final netlist and layout, the release runs, the
-  views and their check, the renewed `runs/signoff.csv` and the run record
-  with its before-and-after table against run 14. Run 16 makes them.
+- This commit's layout and its sign-off. Run 17's layout is of the RTL
+  before 7a1e8a9 and fails the checks in the Status table, which stand in
+  `signoff/pending`; run 18, `make signoff` at 7a1e8a9 from an empty build
+  folder, was in global route when the work was handed in (placement
+  +111.2 ps with ideal clocks, the tree stage +28.6 ps after repair with
+  an estimated mean clk insertion of 299.8 ps at SS); its figures were not
+  kept.
+- On run 17's layout: the four slew pins and the one load that the
+  post-route stages, which only swap a driver's Vt, leave; the M2 corner
+  spacing marker that detailed route and the ECO's route did not report;
+  41 clock pins of uBTB entries over 60 ps of slew at TT; VSS drop 0.08
+  points over the 1.0 GHz grade's 2.4%; and the mean clk insertion 18.0 ps
+  under release 1.2's at SS (the tree stage's estimate read 318.6 ps, 45.4
+  ps over the routed figure, where run 14's estimate offset was 16.0 ps).
+- Release 2.0's release runs, views and their check, the renewed
+  `runs/signoff.csv` and the run record against run 14, which need a
+  signed-off layout.
+- The next-fetch loop is not placed as one region at the east edge: a
+  fence for it stopped global placement with GPL-0301, since the other
+  cells must fit outside it (runs/15_retime.rst), and the loop's paths are
+  met without it at placement.
 - The next-fetch loop is not placed as one region at the east edge: a
   fence for it stopped global placement with GPL-0301, since the other
   cells must fit outside it (runs/15_retime.rst), and the loop's paths are
@@ -218,20 +279,25 @@ Listed weaknesses:
   back longer: it took 6.1 ps from the worst path in run 12 and 14.3 ps in
   run 11. The global-route setup margin of 30 ps covers that step; the ECO
   does not time its own route.
-- The control mutant that survived in release 1.1 (`last_op` stuck at 1
-  where it steers the BIST's next state) is caught at 1.0 ns in release
-  2.0's mutant run (20 of 20); `make prove-mutants` still proves it and its
-  harness's failing case.
+- The mutant run on the repaired RTL (`make ci-bench` at 891601b) catches
+  29 of 30 mutants and 20 of 20 in control. The survivor, `~rst_n` stuck
+  at 1 in the clock-gate enable of thread 1's return-stack row 9, keeps that
+  gate open, and the row holds at D unless written, so no bench can see
+  it. `make prove-mutants` proves it equal to the RTL at the stack's ports
+  by k-induction, under the relation that a restore of a thread comes only
+  while that thread is pending, which it proves on `bpu_nfp` with
+  `bpu_redirect`; a row with its restore term stuck at 0 must fail the same
+  proof. The BIST mutant that survived in release 1.1 (`last_op` stuck at
+  1) is caught at 1.0 ns, and its proof stays in the target.
 - A redirect target waits for a credit when three redirects of one thread
   meet a receiver that frees nothing in between (the interface states this).
-- The bench has twelve runs, the sign-off tool's most; a new case must share
-  a run.
-- CI took 23.5 to 31.7 minutes on the machines of runs 08 to 10 and
-  10.5 minutes at 6062632 on the machine of runs 11 to 14. On this
-  machine placement alone takes 16 minutes, so `make ci` is over the 20
-  aimed at; its parts passed one by one at 3dd95eb and after it
-  (`ci-bench` in 4 min, `ci-rtl` in 6 min, `ci-flow` on run 16's
-  placement).
+- The bench has twelve runs, the sign-off tool's most, so a new case shares
+  a run: the two redirect waits run in `test=credits` after a bench reset.
+- CI took 23.5 to 31.7 minutes on the machines of runs 08 to 10,
+  10.5 minutes at 6062632 on the machine of runs 11 to 14, and 31 minutes
+  for the landing of 67efe3c. `.ci/run` from a fresh clone with an empty
+  HOME passed at 7a1e8a9 in 15 min 56 s on this machine, beside run 17's
+  sign-off runs.
 - No ATPG tool is installed on this machine, so stuck-at coverage is not
   measured.
 - The keep attribute on the synchronizer registers, which holds the
@@ -279,10 +345,20 @@ Release 2.0 changes the RTL a third time, for the 1.0 GHz grade: release
 1.2's patches folded in, the row gates of R4-1, and retiming inside the
 stages (the uBTB training compare a cycle early, the lowest invalid row
 from its neighbour, the credit flags registered with their counts), with
-no new stage and no change of function at the ports, which `make lockstep`
-compares with release 1.2's RTL cycle for cycle. The outline, the pin list
-and the cycle latencies are as frozen (*Specification of mandevilla-bpu*,
-Release 2.0).
+no new stage. The outline, the pin list and the cycle latencies are as
+frozen (*Specification of mandevilla-bpu*, Release 2.0).
+
+The redirect selection changed at commit 8a8928e, because two bench cases
+failed on it (both in `test=credits`). A thread whose table redirect
+waited for the last queue credit hung behind it once its own back-end
+redirect arrived, and one thread's back-end redirect waited behind the
+other thread's that had no credit. A queued back-end redirect now cancels
+its thread's table redirects at once, and the second queue entry passes a
+head of the other thread that has no credit (*Interface of bpu*,
+Collisions). Release 1.2 has both faults, so release 2.0 differs from it in
+these cases, and `make lockstep` compares release 2.0 with release 1.2's
+RTL after applying the same repair to it
+(`tests/lockstep/redirect_repair.patch`).
 
 ## Building
 
@@ -298,7 +374,7 @@ the ORFS ASAP7 platform (`$FLOW_HOME/platforms/asap7`), and installs `jq`,
     make views           # GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, scan description
     make views-check     # the Liberty models against flat timing at SS and FF, and the LEF's pins
     make check-lef-pins  # the hand-off LEF's pins against release 1.2's list (make test-lef-pins: its failing case)
-    make lockstep        # release 1.2's and 2.0's RTL side by side, every output every cycle (make test-lockstep)
+    make lockstep        # release 1.2's RTL with the redirect repair and 2.0's side by side, every output every cycle (make test-lockstep)
     make design-900      # the 900 MHz configuration's design description, build/design_900mhz.json
     make picture         # macros, cells by unit and pins of the final layout
     make check-gds-layers GDS_CHANGED=FILE  # a changed GDS against the final one: only M1 to M4 and V1 to V3 may differ
@@ -307,7 +383,7 @@ the ORFS ASAP7 platform (`$FLOW_HOME/platforms/asap7`), and installs `jq`,
     scripts/scan_shift.sh    # shift through every chain of the newest netlist
     scripts/bist_netlist.sh  # memory BIST through the TAP on the newest netlist
     scripts/clock_groups.tcl # clk arrival by clock gate on the tree stage's database (run by openroad)
-    make prove-mutants       # SymbiYosys: the surviving BIST mutant changes no port
+    make prove-mutants       # SymbiYosys: the surviving BIST and return-stack mutants change no port
     make prove-tap-release   # Yosys: the trst_n multicycle path at the falling-edge TAP registers
 
 Releases 1.1 and 1.2 build at commit 81f511f: `git checkout 81f511f`, then
@@ -316,7 +392,7 @@ change in metal on it and signs that off (run 14); `make views` and `make
 views-1-2` write their views there. Release 1.0 builds at 75dfaca.
 
 `make ci` runs three parts side by side: `signoff run signoff/bpu_1ghz.toml
---only lock,design,bench,mutants`; the proofs of the surviving mutant and
+--only lock,design,bench,mutants,coverage`; the proofs of the surviving mutants and
 of the `trst_n` multicycle path with their failing cases, the four-state
 check on the RTL with its failing case, and the lockstep comparison with
 release 1.2's RTL with its failing case (it needs commit 81f511f in the
