@@ -188,10 +188,11 @@ Open:
 - This commit's layout and its sign-off. Run 17's layout is of the RTL
   before 7a1e8a9 and fails the checks in the Status table, which stand in
   `signoff/pending`; run 18, `make signoff` at 7a1e8a9 from an empty build
-  folder, was in global route when the work was handed in (placement
-  +111.2 ps with ideal clocks, the tree stage +28.6 ps after repair with
-  an estimated mean clk insertion of 299.8 ps at SS); its figures were not
-  kept.
+  folder, was in global route's repair when the work was handed in:
+  placement +111.2 ps with ideal clocks, the tree stage +28.6 ps after
+  repair with an estimated mean clk insertion of 299.8 ps at SS, and the
+  global route with no overflow (5.4 min, lower adjustments) at -87.5 ps
+  before repair, at `u_hist.phist_q[1]_reg/D`. Its database was not kept.
 - On run 17's layout: the four slew pins and the one load that the
   post-route stages, which only swap a driver's Vt, leave; the M2 corner
   spacing marker that detailed route and the ECO's route did not report;
