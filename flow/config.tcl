@@ -149,15 +149,26 @@ set cts(cluster_diameter) 40
 # SLVT tree 310.2 and 210.0, too long at FF.
 set cts(icg_sinks) 60
 
+# Clock leaves whose register pins span more than this (um, half-perimeter
+# with the driver) are split into parts of at most the second figure, each
+# on a copy of the leaf's buffer (flow/clock_leaves.tcl). In run 17 the
+# leaves of 40 um or less read at most 39.4 ps of clock slew at TT, against
+# the specification's 60; wider ones up to 87.3.
+set cts(leaf_span) 40
+set cts(leaf_part_span) 30
+
 # Clock insertion: the mean clk arrival at the registers in release 1.2's
 # clock report (run 14, extracted), to which the chip balances its tree
 set cts(release_insertion) {slow 291.2 fast 182.6}
 set cts(insertion_tolerance) 10
 
 # The tree stage's estimate read this much longer than the final extraction
-# in run 14 (307.2 against 291.2 ps at SS, 197.8 against 182.6 at FF), so the
-# root padding aims that far above release 1.2's figures.
-set cts(insertion_estimate_offset) {slow 16.0 fast 15.2}
+# in run 17 (318.6 against 273.2 ps at SS, 204.4 against 176.3 at FF), so the
+# root padding aims that far above release 1.2's figures. Run 14's tree,
+# before the clock gates were split, read 16.0 and 15.2 ps longer; run 17's
+# tree stood 11.4 ps above the aim that this gave, went unpadded, and came
+# out 18.0 ps short at SS.
+set cts(insertion_estimate_offset) {slow 45.4 fast 28.1}
 
 # Root padding: from 3 ps short, up to 6 stages, each the buffer of the list
 # that brings the mean nearest the target (15 to 25 ps a stage at SS)
@@ -215,6 +226,9 @@ set global_routing(congestion_iterations) 30
 set global_routing(setup_margin) 30
 set global_routing(hold_margin) 12
 set global_routing(slew_margin) 10
+# Loads likewise: run 17's sign-off read one output at 23.53 fF against
+# 23.04 at FF, a net that no margin had covered here
+set global_routing(cap_margin) 10
 set global_routing(slew_rounds) 3
 
 # Detailed route: most of the flow's time (2 h 27 min on 8 threads, 20.8 GB
@@ -267,6 +281,12 @@ set eco(release_margin) 0.5
 # estimated just under the limit.
 set eco(slew_limit) 320
 set eco(slew_margin) 5
+# Before the swaps, nets within these margins (percent) of their slew or
+# load limit on the routed parasitics of SS and FF are repaired by
+# buffering or sizing (flow/eco_edit.tcl); the ECO's route then routes them
+# with the delay cells' nets
+set eco(slew_repair_margin) 10
+set eco(cap_repair_margin) 10
 set eco(slew_vt_from) _L
 set eco(slew_vt_to) _SL
 

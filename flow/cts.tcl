@@ -1,6 +1,7 @@
 # Clock trees of bpu, with the macros and the scan order on them; repair
 # follows in flow/cts_repair.tcl. Clock gates with many registers are split
-# first (flow/clock_gates.tcl). The trees are built on the registers alone.
+# first (flow/clock_gates.tcl), and leaves spread wide after the trees are
+# built (flow/clock_leaves.tcl). The trees are built on the registers alone.
 # The macros are then hung on the clk tree at a point about 60 ps earlier
 # than the registers, so that their 50 ps input hold is met by the clock
 # rather than by delay buffers. A tree that comes in short of release 1.2's
@@ -37,9 +38,14 @@ set step [clock milliseconds]
 clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) \
   -sink_clustering_enable -sink_clustering_size $cts(cluster_size) \
   -sink_clustering_max_diameter $cts(cluster_diameter) -repair_clock_nets
+puts "clock tree: [elapsed $step]"
+
+# Leaves spread wide split, each part on a copy of its buffer
+set step [clock milliseconds]
+source flow/clock_leaves.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-puts "clock tree: [elapsed $step]"
+puts "clock leaves: [elapsed $step]"
 
 # Latency of one clock pin at the slow corner, in ps, midway between its
 # early and late arrival

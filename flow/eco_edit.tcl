@@ -10,20 +10,45 @@ source flow/eco_wires.tcl
 set start [clock milliseconds]
 file delete $build/reports/eco_routed_nets.txt $build/reports/eco_release_nets.txt
 set slew_listed [file exists $build/reports/eco_slew.txt]
-if {![file exists $build/reports/eco_endpoints.txt] && !$slew_listed} {
-  # Nothing to repair: the routed database (after the setup swaps) passes on as it is
-  file copy -force $build/5_2_setup.odb $build/5_3_eco.odb
-  file mtime $build/5_3_eco.odb [clock seconds]
-  set report [open $build/reports/eco_result.txt w]
-  puts $report "eco: nothing listed, the routed database (after the setup swaps) passes on"
-  close $report
-  puts "eco edit: nothing listed, the routed database (after the setup swaps) passes on"
-  exit
-}
-load_stage 5_2_setup
+set hold_listed [file exists $build/reports/eco_endpoints.txt]
+load_stage_corners 5_2_setup
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal [join $route(signal_layers) -] -clock [join $route(clock_layers) -]
+
+# Cells as they stand, to find those added, resized or moved
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Slew and load on the routed parasitics of both corners, as the analysis
+# sessions extracted them: nets within eco(slew_repair_margin) percent of
+# the slew limit or eco(cap_repair_margin) of the load limit are buffered or
+# their drivers sized. In run 17 the swap of the listed drivers to SLVT,
+# the only repair here then, left four pins at 333.7 to 345.6 ps against
+# 320 at sign-off's SS and one output at 23.53 fF against 23.04 at its FF,
+# where the flow's extraction had read them up to 25 ps and 0.5 fF lower.
+set_wire_parasitics
+set ::clock_tree_built 1
+read_constraints func
+set_dont_use $synth(dont_use)
+read_spef -corner slow $build/reports/eco_SS.spef
+read_spef -corner fast $build/reports/eco_FF.spef
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin $eco(slew_repair_margin) -cap_margin $eco(cap_repair_margin)
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+set repaired_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    incr repaired_cells
+  }
+}
+puts "eco: slew and load repair added or resized $repaired_cells cells"
 
 # Slew: each listed driver takes the SLVT variant of its cell, which has the
 # footprint and pins of the LVT one, so its wires stay as they are
@@ -34,6 +59,11 @@ if {$slew_listed} {
   while {[gets $list line] >= 0} {
     if {[string match "#*" $line] || [string trim $line] eq ""} continue
     lassign $line name cell
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set cell [[$inst getMaster] getName]
     set variant [regsub -- "$eco(slew_vt_from)\$" $cell $eco(slew_vt_to)]
     if {$variant eq $cell || [get_lib_cells -quiet */$variant] eq ""} {
       lappend kept_cells "$name ($cell)"
@@ -45,33 +75,29 @@ if {$slew_listed} {
   close $list
   puts "eco: $swapped slew drivers take their $eco(slew_vt_to) variant, [llength $kept_cells] without one: [join $kept_cells {, }]"
 }
-if {![file exists $build/reports/eco_endpoints.txt]} {
-  # No hold edit: the swapped cells keep their wires, so nothing is routed
+if {!$hold_listed && !$repaired_cells} {
+  # No edit that moves a wire: the swapped cells keep their wires, so
+  # nothing is routed
   global_connect
   check_supplies
   save_stage 5_3_eco
   set report [open $build/reports/eco_result.txt w]
-  puts $report "eco: no hold endpoint listed; $swapped slew drivers swapped to $eco(slew_vt_to), [llength $kept_cells] without a variant, no wire changed"
+  puts $report "eco: no hold endpoint listed, no slew or load repair; $swapped slew drivers swapped to $eco(slew_vt_to), [llength $kept_cells] without a variant, no wire changed"
   close $report
   puts "eco edit: $swapped slew drivers swapped, no hold endpoint, nothing routed, [elapsed $start]"
   exit
 }
 
-set list [open $build/reports/eco_endpoints.txt]
 set endpoints {}
+if {$hold_listed} {
+set list [open $build/reports/eco_endpoints.txt]
 while {[gets $list line] >= 0} {
   if {[string match "#*" $line] || [string trim $line] eq ""} continue
   lappend endpoints $line
 }
 close $list
-
-# Cells as they stand, to find those added or moved
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-global_route -start_incremental
 set count 0
 foreach entry $endpoints {
   lassign $entry name cells
@@ -86,16 +112,24 @@ foreach entry $endpoints {
 }
 puts "eco: [llength $endpoints] endpoints, $count delay cells"
 
-# Only the new cells move in legalization. In run 05 a delay cell placed
-# against a register took the access point of its SE pin, and the router
-# stopped (DRT-1231), so the new cells keep two sites clear on each side.
+# Only the new and resized cells move in legalization. In run 05 a delay
+# cell placed against a register took the access point of its SE pin, and
+# the router stopped (DRT-1231), so the new cells keep two sites clear on
+# each side.
 set_placement_padding -masters $eco(hold_cell) -left 2 -right 2
+set new_cells {}
 set locked {}
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    lappend new_cells $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED" && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
+}
+foreach inst $new_cells {
+  dpl::set_padding_inst $inst 2 2
 }
 detailed_placement
 foreach inst $locked {
@@ -206,7 +240,7 @@ foreach name [lsort [dict keys $nets]] {
 }
 close $list
 set report [open $build/reports/eco_edit.txt w]
-puts $report "eco: $swapped slew drivers swapped to $eco(slew_vt_to), [llength $kept_cells] without a variant"
+puts $report "eco: slew and load repair added or resized $repaired_cells cells; $swapped slew drivers swapped to $eco(slew_vt_to), [llength $kept_cells] without a variant"
 puts $report "eco: $count delay cells at [llength $endpoints] endpoints; [dict size $nets] nets to route, [llength $access_pins] of them for pins off their access points and $released beside the new cells"
 close $report
 puts "eco edit: [elapsed $start]"

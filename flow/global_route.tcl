@@ -30,7 +30,7 @@ report_stage_timing $build/reports/grt_timing_before_repair.txt
 # Repair in func mode, as after the clock tree
 set step [clock milliseconds]
 global_route -start_incremental
-repair_design -slew_margin $global_routing(slew_margin)
+repair_design -slew_margin $global_routing(slew_margin) -cap_margin $global_routing(cap_margin)
 repair_timing -setup -setup_margin $global_routing(setup_margin) -repair_tns 100
 unset_dont_use [get_lib_cells $cts(hold_cells)]
 repair_timing -hold -hold_margin $global_routing(hold_margin)
@@ -58,7 +58,7 @@ for {set round 1} {$round <= $global_routing(slew_rounds)} {incr round} {
   global_route -start_incremental
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_ports test_mode]
-  repair_design -slew_margin $global_routing(slew_margin)
+  repair_design -slew_margin $global_routing(slew_margin) -cap_margin $global_routing(cap_margin)
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
   detailed_placement
