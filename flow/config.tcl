@@ -151,11 +151,12 @@ set cts(icg_sinks) 60
 
 # Clock leaves whose register pins span more than this (um, half-perimeter
 # with the driver) are split into parts of at most the second figure, each
-# on a copy of the leaf's buffer (flow/clock_leaves.tcl). In run 17 the
+# on a buffer of their own (flow/clock_leaves.tcl). In run 17 the
 # leaves of 40 um or less read at most 39.4 ps of clock slew at TT, against
 # the specification's 60; wider ones up to 87.3.
 set cts(leaf_span) 40
-set cts(leaf_part_span) 30
+set cts(leaf_part_span) 35
+set cts(leaf_part_buffer) BUFx12_ASAP7_75t_L
 
 # Clock insertion: the mean clk arrival at the registers in release 1.2's
 # clock report (run 14, extracted), to which the chip balances its tree
@@ -163,12 +164,12 @@ set cts(release_insertion) {slow 291.2 fast 182.6}
 set cts(insertion_tolerance) 10
 
 # The tree stage's estimate read this much longer than the final extraction
-# in run 17 (318.6 against 273.2 ps at SS, 204.4 against 176.3 at FF), so the
-# root padding aims that far above release 1.2's figures. Run 14's tree,
-# before the clock gates were split, read 16.0 and 15.2 ps longer; run 17's
-# tree stood 11.4 ps above the aim that this gave, went unpadded, and came
-# out 18.0 ps short at SS.
-set cts(insertion_estimate_offset) {slow 45.4 fast 28.1}
+# in run 19, the first run with split leaves (342.5 against 318.8 ps at SS,
+# 217.7 against 203.3 at FF), so the root padding aims that far above
+# release 1.2's figures. The offset moves with the tree's build: run 14's
+# tree read 16.0 and 15.2 ps long, run 17's 45.4 and 28.1; run 19, padded
+# by run 17's offset, came out 27.6 ps over release 1.2's at SS.
+set cts(insertion_estimate_offset) {slow 23.7 fast 14.4}
 
 # Root padding: from 3 ps short, up to 6 stages, each the buffer of the list
 # that brings the mean nearest the target (15 to 25 ps a stage at SS)
@@ -278,15 +279,15 @@ set eco(release_margin) 0.5
 # limit (its Liberty max_transition, 320 ps) at SS as routed take the SLVT variant of their cell: the same footprint and
 # pins, so no wire changes. Run 07's route left one placement buffer's 143 um
 # net at 320.2 ps against the kit's 320 ps, which repair at global route had
-# estimated just under the limit.
+# estimated just under the limit. The margin covers the ECO route's
+# detours: in run 19 a listed net went from 327.4 ps before the ECO to
+# 337.4 ps after it.
 set eco(slew_limit) 320
-set eco(slew_margin) 5
-# Before the swaps, nets within these margins (percent) of their slew or
-# load limit on the routed parasitics of SS and FF are repaired by
-# buffering or sizing (flow/eco_edit.tcl); the ECO's route then routes them
-# with the delay cells' nets
-set eco(slew_repair_margin) 10
-set eco(cap_repair_margin) 10
+set eco(slew_margin) 20
+# Before the swaps, the net of each listed driver gets a repeater of this
+# cell halfway to its loads (flow/eco_edit.tcl); the ECO's route then routes
+# it with the delay cells' nets
+set eco(repeater_cell) BUFx4f_ASAP7_75t_L
 set eco(slew_vt_from) _L
 set eco(slew_vt_to) _SL
 

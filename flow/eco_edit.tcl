@@ -11,7 +11,7 @@ set start [clock milliseconds]
 file delete $build/reports/eco_routed_nets.txt $build/reports/eco_release_nets.txt
 set slew_listed [file exists $build/reports/eco_slew.txt]
 set hold_listed [file exists $build/reports/eco_endpoints.txt]
-load_stage_corners 5_2_setup
+load_stage 5_2_setup
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal [join $route(signal_layers) -] -clock [join $route(clock_layers) -]
@@ -22,33 +22,58 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Slew and load on the routed parasitics of both corners, as the analysis
-# sessions extracted them: nets within eco(slew_repair_margin) percent of
-# the slew limit or eco(cap_repair_margin) of the load limit are buffered or
-# their drivers sized. In run 17 the swap of the listed drivers to SLVT,
-# the only repair here then, left four pins at 333.7 to 345.6 ps against
-# 320 at sign-off's SS and one output at 23.53 fF against 23.04 at its FF,
-# where the flow's extraction had read them up to 25 ps and 0.5 fF lower.
-set_wire_parasitics
-set ::clock_tree_built 1
-read_constraints func
-set_dont_use $synth(dont_use)
-read_spef -corner slow $build/reports/eco_SS.spef
-read_spef -corner fast $build/reports/eco_FF.spef
+# Slew: the net of each listed driver gets a repeater, a buffer halfway
+# between the driver and the centre of its loads that drives every load,
+# so that each half of the wire carries a quarter of its RC. In run 17 the
+# Vt swap below, then the only repair here, left four pins at 333.7 to
+# 345.6 ps against 320 at sign-off's SS; in run 19 the resizer's
+# repair_design, which sized from its own wire estimates (EST-0027) and not
+# from the extracted ones, left place9153's two-load net, which the
+# extraction read at 327.4 ps before the ECO and sign-off at 337.4 after.
 global_route -start_incremental
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin $eco(slew_repair_margin) -cap_margin $eco(cap_repair_margin)
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
-set repaired_cells 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    incr repaired_cells
+set repeaters 0
+if {$slew_listed} {
+  set list [open $build/reports/eco_slew.txt]
+  while {[gets $list line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} continue
+    set name [lindex $line 0]
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    if {$inst eq "NULL"} {
+      error "eco edit: listed slew driver $name is not in the design"
+    }
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set output $iterm
+      }
+    }
+    if {$output eq "" || [[$output getNet] getSigType] eq "CLOCK"} {
+      continue
+    }
+    set loads {}
+    set x 0
+    set y 0
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [get_full_name [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+        lassign [$iterm getAvgXY] found load_x load_y
+        incr x $load_x
+        incr y $load_y
+      }
+    }
+    if {![llength $loads]} {
+      continue
+    }
+    lassign [$output getAvgXY] found driver_x driver_y
+    set x [expr {($driver_x + $x / [llength $loads]) / 2.0 / $dbu}]
+    set y [expr {($driver_y + $y / [llength $loads]) / 2.0 / $dbu}]
+    incr repeaters
+    insert_buffer -load_pins $loads -buffer_cell $eco(repeater_cell) -buffer_name eco_slew_$repeaters \
+      -net_name eco_slew_net_$repeaters -location [list $x $y]
   }
+  close $list
 }
-puts "eco: slew and load repair added or resized $repaired_cells cells"
+puts "eco: $repeaters repeaters on the listed slew drivers' nets"
 
 # Slew: each listed driver takes the SLVT variant of its cell, which has the
 # footprint and pins of the LVT one, so its wires stay as they are
@@ -59,9 +84,9 @@ if {$slew_listed} {
   while {[gets $list line] >= 0} {
     if {[string match "#*" $line] || [string trim $line] eq ""} continue
     lassign $line name cell
-    set inst [$block findInst $name]
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
     if {$inst eq "NULL"} {
-      continue
+      error "eco edit: listed slew driver $name is not in the design"
     }
     set cell [[$inst getMaster] getName]
     set variant [regsub -- "$eco(slew_vt_from)\$" $cell $eco(slew_vt_to)]
@@ -69,20 +94,20 @@ if {$slew_listed} {
       lappend kept_cells "$name ($cell)"
       continue
     }
-    replace_cell $name $variant
+    $inst swapMaster [[ord::get_db] findMaster $variant]
     incr swapped
   }
   close $list
   puts "eco: $swapped slew drivers take their $eco(slew_vt_to) variant, [llength $kept_cells] without one: [join $kept_cells {, }]"
 }
-if {!$hold_listed && !$repaired_cells} {
+if {!$hold_listed && !$repeaters} {
   # No edit that moves a wire: the swapped cells keep their wires, so
   # nothing is routed
   global_connect
   check_supplies
   save_stage 5_3_eco
   set report [open $build/reports/eco_result.txt w]
-  puts $report "eco: no hold endpoint listed, no slew or load repair; $swapped slew drivers swapped to $eco(slew_vt_to), [llength $kept_cells] without a variant, no wire changed"
+  puts $report "eco: no hold endpoint listed, no slew repeater; $swapped slew drivers swapped to $eco(slew_vt_to), [llength $kept_cells] without a variant, no wire changed"
   close $report
   puts "eco edit: $swapped slew drivers swapped, no hold endpoint, nothing routed, [elapsed $start]"
   exit
@@ -240,7 +265,7 @@ foreach name [lsort [dict keys $nets]] {
 }
 close $list
 set report [open $build/reports/eco_edit.txt w]
-puts $report "eco: slew and load repair added or resized $repaired_cells cells; $swapped slew drivers swapped to $eco(slew_vt_to), [llength $kept_cells] without a variant"
+puts $report "eco: $repeaters slew repeaters; $swapped slew drivers swapped to $eco(slew_vt_to), [llength $kept_cells] without a variant"
 puts $report "eco: $count delay cells at [llength $endpoints] endpoints; [dict size $nets] nets to route, [llength $access_pins] of them for pins off their access points and $released beside the new cells"
 close $report
 puts "eco edit: [elapsed $start]"
