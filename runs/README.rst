@@ -237,3 +237,14 @@ of setup uncertainty; placement timing uses ideal clocks and estimated wires.
      - 1 (M2 corner spacing)
      - 8,972.2
      - `17_redirect.rst`
+   * - 19
+     - 6d4e7f8 (synthesis to placement from run 18 at 7a1e8a9, the same
+       inputs)
+     - sign-off, failed: slew, clock slew at TT, VSS drop, clock insertion
+     - +33.1 at 1000 ps, +144.1 at 1111 ps
+     - 0
+     - +6.2 at FF
+     - 0
+     - 0
+     - 8,945.6
+     - `19_leaves.rst`

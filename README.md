@@ -10,14 +10,14 @@ behind an IEEE 1149.1 TAP. Release 2.0 is the core's 1.0 GHz speed grade
 pins and clock insertion; the same layout is also signed off at the
 specification's 900 MHz.
 
-![bpu, run 17: macros, standard cells by unit, spare groups and signal pins](runs/17_units.png)
+![bpu, run 19: macros, standard cells by unit, spare groups and signal pins](runs/19_units.png)
 
 The picture is drawn by `flow/image_units.py` (`make picture`) from run
-17's final database, the layout of release 2.0's RTL before its last
-change (Status, below). The spare groups are magenta. Cells that synthesis
-left without a unit name take the unit of the nearest named cells through
-their nets. Release 1.1's picture is [runs/12_units.png](runs/12_units.png)
-and release 1.0's [runs/07_units.png](runs/07_units.png).
+19's final database, the layout of this commit's RTL (Status, below). The
+spare groups are magenta. Cells that synthesis left without a unit name
+take the unit of the nearest named cells through their nets. Release
+1.1's picture is [runs/12_units.png](runs/12_units.png) and release 1.0's
+[runs/07_units.png](runs/07_units.png).
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the review findings in
@@ -27,56 +27,52 @@ in [runs/](runs/README.rst).
 
 ## Status
 
-**Release 2.0 is not signed off.** Run 17
-([runs/17_redirect.rst](runs/17_redirect.rst)) laid out the RTL with the
-repaired redirect selection: one `make signoff` from an empty build folder
-at 8a8928e with every thread count pinned, stopped twice and resumed from
-its saved stages at e354380 (lower global-route layer adjustments) and
-f68da44 (a variable name in the ECO). Its final layout meets setup and hold
-in every mode at SS, TT and FF for the 1.0 GHz grade and for 900 MHz, and
-passes equivalence, LVS, gate-level simulation, crossings, constraints,
-coverage and mutants, but both sign-off runs fail (`SIGNOFF FAIL`), and so
-do two of the project's checks. The 900 MHz run also fails `record`,
-since its figures are a new layout's and the recorded row is release
-1.2's.
+**Release 2.0 is not signed off.** Run 19
+([runs/19_leaves.rst](runs/19_leaves.rst)) laid out this commit's RTL
+(7a1e8a9's; later commits change only the flow, documents and pending
+rows): `make signoff` at 6d4e7f8 with every thread count pinned, its
+synthesis, floorplan and placement taken from run 18 at 7a1e8a9, whose
+inputs to those stages are the same. Its final layout meets setup and
+hold in every mode at SS, TT and FF for the 1.0 GHz grade (+33.1 / +6.2
+ps) and for 900 MHz (+144.1 / +6.2 ps), has no router marker, no load
+over its limit, and passes equivalence, LVS, gate-level simulation,
+crossings, constraints, coverage and mutants; the project's four-state
+check on its netlist, scan shift, BIST, lockstep, spares, floorplan, feed
+points and LEF pins pass. Both sign-off runs fail (`SIGNOFF FAIL`), and so
+does the clock report:
 
-| check on run 17's layout | limit | run 17 | configuration |
+| check on run 19's layout | limit | run 19 | configuration |
 |---|---|---|---|
-| slew, sign-off `electrical` | 320 ps | 4 pins over at SS, worst 345.6 ps at `_65077_/A` | both |
-| load, sign-off `electrical` | 23.04 fF | one output at 23.53 fF at FF, `_65666_/Y` | both |
-| routing and DRC, sign-off `routing`, `drc` | no marker beyond the stock blocks' rules | one M2 corner-to-corner spacing (M2.S.6) at (117.60, 44.88) um between `net11254` and `net6998` | both |
-| clock pin slew, sign-off `clocks` | 60 ps at TT | 87.3 ps at `u_nfp.entry[15].data_q[84]_reg/CLK`, 41 of 10,839 pins over | both |
-| static IR drop on VSS, sign-off `ir` | 2.4% | 2.48% (17.4 mV) at `clkbuf_leaf_25_clk` | 1.0 GHz grade; 900 MHz passes |
-| four-state check on the final netlist, `scripts/xcheck.sh netlist` | no unknown control output | unknown from cycle 338, then the watchdog, from unknown, random and all-ones macros | |
-| mean clk insertion against release 1.2, `scripts/clock_report.tcl` | within 10 ps of 291.2 ps at SS | 273.2 ps, 18.0 ps short | |
+| slew, sign-off `electrical` | 320 ps | 2 pins over at SS, 337.4 ps at `_49164_/A` and `_49136_/A` (one net) | both |
+| clock pin slew, sign-off `clocks` | 60 ps at TT | 79.4 ps at `u_nfp.entry[24].data_q[66]_reg/CLK`, 42 of 10,839 pins over | both |
+| static IR drop on VSS, sign-off `ir` | 2.4% | 2.65% at 900 MHz, 2.94% at the 1.0 GHz grade, at a uBTB gated-clock buffer (83.27, 27.54) um | both |
+| mean clk insertion against release 1.2, `scripts/clock_report.tcl` | within 10 ps of 291.2 ps at SS and 182.6 at FF | 318.8 ps (+27.6) and 203.3 ps (+20.7) | |
+| `record` (900 MHz) | release 1.2's recorded row | a new layout's figures | 900 MHz |
 
-The four-state failure is the gate-level simulation's, not the design's.
-Synthesis split the queue's thread compare into terms in the head's thread
-bit and its inverse, and the bench drives the thread unknown on an idle
-link. Commit 7a1e8a9 holds the thread bit at 0 while `be_redir_valid` is
-low, and the placed netlist of that RTL passes the check (CI). The RTL
-here is therefore run 17's with one AND gate more at the west input, so
-run 17 is not this commit's layout, and the misses above stand in
-`signoff/pending` with their figures until the next `make signoff` makes
-and signs off this commit's layout. Every other project check passed on
-run 17's final netlist and layout: the scan shift (16 chains of 676 to
-677 flops), the memory BIST naming macros 7 and 12, the lockstep
-comparison, the spares, the floorplan, the feed points and the hand-off
-LEF's pins against release 1.2's.
+These stand in `signoff/pending` with their figures. Run 17's M2 marker,
+load miss and netlist four-state failure are gone from this layout, and
+their rows with them. Run 19's record gives each miss's cause as read on
+its database. Commit 0873044 changes the flow for three of them (wide clock
+leaves with a dummy load are split too, onto BUFx12s; the root padding
+aims by run 19's estimate offset; the ECO puts a repeater on each listed
+slew net); the drop is expected to follow the clock buffers but is not
+shown to. None of those changes has been through a route; a new `make
+signoff` from the tree stage on takes about three hours on this machine.
 
-Run 17's timing through the stages, func mode:
+Run 19's timing through the stages, func mode:
 
 | stage | setup at SS | hold at FF | note |
 |---|---|---|---|
-| placement, ideal clocks, 1000 ps | +120.1 ps | not timed | |
-| global route, after repair, 1000 ps | +9.6 ps | +10.5 ps | no overflow; 2,182 hold buffers |
-| detailed route, 1000 ps | -20.6 ps, then +17.6 ps | +3.0 ps | the setup stage put 299 logic cells on SLVT |
-| sign-off, 1.0 GHz grade | +18.3 ps, `u_nfp.ic_thread_q` to `u_nfp.pc_q[54]` | +10.0 ps | 53 ECO delay cells; 95.3 mW at TT, 63.1 of it in the macros |
-| sign-off, 900 MHz | +129.3 ps, the same path | +10.0 ps | 85.9 mW at TT; VSS drop 2.23%, VDD 1.58% |
+| placement, ideal clocks, 1000 ps (run 18) | +111.2 ps | not timed | |
+| tree stage, after repair | +30.3 ps | +4.9 ps | 29 leaves split; two padding stages |
+| global route, after repair, 1000 ps | -21.7 ps | +11.4 ps | no overflow; 1,723 hold buffers |
+| detailed route, 1000 ps | -37.2 ps, then +29.1 ps | -0.4 ps | the setup stage put 1,679 logic cells on SLVT |
+| sign-off, 1.0 GHz grade | +33.1 ps, `u_nfp.ic_addr_q[6]` to `u_hist.phist_q[1]` | +6.2 ps | 296 ECO delay cells; 95.9 mW at TT, 63.1 of it in the macros |
+| sign-off, 900 MHz | +144.1 ps, the same path | +6.2 ps | 86.5 mW at TT; VDD drop 2.08% |
 
 The coverage of this commit's RTL, by the sign-off tool's `coverage` check
 in `make ci-bench` at 7a1e8a9, is 99.73% of lines (732 of 734) and 97.58%
-of branches (404 of 414), against 90% for each; run 17's sign-off runs
+of branches (404 of 414), against 90% for each; run 19's sign-off runs
 read the same. The same call passes the bench (17 of 17) and mutants (29
 of 30, 20 of 20 in control, the survivor proved equal by `make
 prove-mutants`).
@@ -185,28 +181,17 @@ integration notes.
 
 Open:
 
-- This commit's layout and its sign-off. Run 17's layout is of the RTL
-  before 7a1e8a9 and fails the checks in the Status table, which stand in
-  `signoff/pending`; run 18, `make signoff` at 7a1e8a9 from an empty build
-  folder, was in global route's repair when the work was handed in:
-  placement +111.2 ps with ideal clocks, the tree stage +28.6 ps after
-  repair with an estimated mean clk insertion of 299.8 ps at SS, and the
-  global route with no overflow (5.4 min, lower adjustments) at -87.5 ps
-  before repair, at `u_hist.phist_q[1]_reg/D`. Its database was not kept.
-- On run 17's layout: the four slew pins and the one load that the
-  post-route stages, which only swap a driver's Vt, leave; the M2 corner
-  spacing marker that detailed route and the ECO's route did not report;
-  41 clock pins of uBTB entries over 60 ps of slew at TT; VSS drop 0.08
-  points over the 1.0 GHz grade's 2.4%; and the mean clk insertion 18.0 ps
-  under release 1.2's at SS (the tree stage's estimate read 318.6 ps, 45.4
-  ps over the routed figure, where run 14's estimate offset was 16.0 ps).
+- A signed-off layout of this commit. Run 19's layout fails the checks in
+  the Status table, which stand in `signoff/pending`. The flow changes of
+  0873044 for the clock leaves, the root padding and the slew nets, each
+  tried on its own stage (the tree stage on run 18's placement, the ECO's
+  edit on run 19's routed database), have not been through a route and a
+  sign-off run. The VSS drop has no change of its own: if the smaller
+  leaf buffers do not bring it under 2.4%, the grid over the next-fetch
+  unit's cells needs one.
 - Release 2.0's release runs, views and their check, the renewed
   `runs/signoff.csv` and the run record against run 14, which need a
   signed-off layout.
-- The next-fetch loop is not placed as one region at the east edge: a
-  fence for it stopped global placement with GPL-0301, since the other
-  cells must fit outside it (runs/15_retime.rst), and the loop's paths are
-  met without it at placement.
 - The next-fetch loop is not placed as one region at the east edge: a
   fence for it stopped global placement with GPL-0301, since the other
   cells must fit outside it (runs/15_retime.rst), and the loop's paths are
@@ -305,12 +290,18 @@ Listed weaknesses:
   reserved bits' flops, leaves twelve inverters that synthesis put on
   inverted flop outputs to drive the kept register names; they drive
   nothing (runs 11 and 12).
-- After routing, the ECO's and the slew stage's slew repair only swaps a
-  driver's Vt, which cannot help a net whose slew is the wire's (run 11:
-  331.1 to 328.7 ps at FF). Since ebf11fe the global-route repair leaves
-  10% of the limit for that step instead (run 12: worst 295.2 ps, nothing
-  for the slew stage to swap). `flow/slew.tcl` repeats the ECO's reading
-  of the slew report rather than sharing it.
+- After routing, the slew stage (after the ECO) only swaps a driver's Vt,
+  which cannot help a net whose slew is the wire's; the ECO's repeaters
+  (0873044) come before the ECO's route, whose detours can push another
+  net over (run 19: a listed net from 327.4 to 337.4 ps). The global-route
+  repair leaves 10% of the slew and load limits for that step.
+  `flow/slew.tcl` repeats the ECO's reading of the slew report rather than
+  sharing it.
+- VDD drop at the 1.0 GHz grade passed in run 19 at 2.31% against 2.4%,
+  at the same uBTB gated-clock buffers as the VSS miss.
+- The tree stage's estimate of the mean clk insertion has read 16.0, 45.4
+  and 23.7 ps over the extracted figure in runs 14, 17 and 19, as the
+  tree's build changed, so the root padding's aim rests on the last run.
 
 ## RTL freeze
 
