@@ -139,7 +139,17 @@ What changed after it (0873044)
   database gives bracketed names, and skipped one such driver without a
   word in run 19; it now finds them, and stops on a name that is missing.
 
-None of these has been through a route or a sign-off run.
+The ECO with repeaters was tried on a copy of run 19's routed database
+(the stage's analysis, edit, bounded route and finish, then the slew
+stage's SS listing, at 0873044): 8 repeaters and the 296 delay cells, a
+bounded route of 27.8 min with 0 markers on 3,115 nets. By the flow's
+extraction at SS, ``_49164_/A`` and ``_49136_/A`` then read 55.7 ps (337.4
+at sign-off before), and the worst pin of the design 308.3 ps, at
+``_80112_/A2`` and ``_80917_/A`` on ``place9383``'s net, which the ECO's
+route had pushed up and which only the slew stage's Vt swap then meets.
+That database was not signed off.
+
+The tree-stage changes have not been through a route or a sign-off run.
 
 Against release 1.2 and run 17 (900 MHz)
 ----------------------------------------

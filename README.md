@@ -56,8 +56,11 @@ its database. Commit 0873044 changes the flow for three of them (wide clock
 leaves with a dummy load are split too, onto BUFx12s; the root padding
 aims by run 19's estimate offset; the ECO puts a repeater on each listed
 slew net); the drop is expected to follow the clock buffers but is not
-shown to. None of those changes has been through a route; a new `make
-signoff` from the tree stage on takes about three hours on this machine.
+shown to. The ECO's repeaters, tried on a copy of run 19's routed
+database, took the failing net from 337.4 ps (sign-off) to 55.7 ps (the
+flow's extraction), with the design's worst pin then at 308.3 ps; the
+tree-stage changes have not been through a route. A new `make signoff`
+from the tree stage on takes about three hours on this machine.
 
 Run 19's timing through the stages, func mode:
 
