@@ -149,7 +149,16 @@ at sign-off before), and the worst pin of the design 308.3 ps, at
 route had pushed up and which only the slew stage's Vt swap then meets.
 That database was not signed off.
 
-The tree-stage changes have not been through a route or a sign-off run.
+The tree-stage changes were then run at 87e3579 on run 18's placement
+(``make grt`` in a build folder of its own): the tree stage split 133
+leaves onto 247 BUFx12s, padded one stage to an estimated 320.8 ps at SS,
+and met +30.7 ps of setup and +5.0 ps of hold after its repair, as in run
+19. Global route then failed with congestion (GRT-0116): 28 overflowed
+gcells, 16 of them on M4 and 10 on M6, on 693.7 mm of wire against run
+19's 662.5 mm with no overflow. Each new buffer takes a branch of its
+leaf's input net, a trunk net of the tree, so 247 more trunk branches
+reach into the rows; where they crowd has not been read. The split at
+this scale does not route as it stands.
 
 Against release 1.2 and run 17 (900 MHz)
 ----------------------------------------

@@ -58,9 +58,13 @@ aims by run 19's estimate offset; the ECO puts a repeater on each listed
 slew net); the drop is expected to follow the clock buffers but is not
 shown to. The ECO's repeaters, tried on a copy of run 19's routed
 database, took the failing net from 337.4 ps (sign-off) to 55.7 ps (the
-flow's extraction), with the design's worst pin then at 308.3 ps; the
-tree-stage changes have not been through a route. A new `make signoff`
-from the tree stage on takes about three hours on this machine.
+flow's extraction), with the design's worst pin then at 308.3 ps. The
+tree-stage changes, run on run 18's placement at 87e3579, met the tree
+stage's timing (+30.7 / +5.0 ps) but failed global route with 28
+overflowed gcells (GRT-0116) on 31 mm more wire than run 19: the 247 part
+buffers, each a new branch of a trunk net, do not route as they stand.
+A new `make signoff` from the tree stage on takes about three hours on
+this machine.
 
 Run 19's timing through the stages, func mode:
 
@@ -186,10 +190,11 @@ Open:
 
 - A signed-off layout of this commit. Run 19's layout fails the checks in
   the Status table, which stand in `signoff/pending`. The flow changes of
-  0873044 for the clock leaves, the root padding and the slew nets, each
-  tried on its own stage (the tree stage on run 18's placement, the ECO's
-  edit on run 19's routed database), have not been through a route and a
-  sign-off run. The VSS drop has no change of its own: if the smaller
+  0873044 for the clock leaves, the root padding and the slew nets have
+  not been through a sign-off run; the leaf split at 133 leaves overflows
+  global route (28 gcells), so it needs fewer or shorter branches (a
+  larger span, or part buffers fed from the leaf buffer's own position)
+  before the next run. The VSS drop has no change of its own: if the smaller
   leaf buffers do not bring it under 2.4%, the grid over the next-fetch
   unit's cells needs one.
 - Release 2.0's release runs, views and their check, the renewed
