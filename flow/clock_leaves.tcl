@@ -1,27 +1,36 @@
-# Clock leaves that the tree builder left spread wide are split after the
-# trees are built. A leaf net whose register clock pins span more than
-# cts(leaf_span) um (half-perimeter of their bounding box, the driver
-# included) has its registers cut in two along the longer side of their
-# box, again and again, until each part spans at most cts(leaf_part_span)
-# um; each part but the first gets a buffer of its own, on the leaf
-# buffer's input net and placed at the part's centre, and the leaf buffer
-# moves to the centre of the first part. Every part's buffer is
-# cts(leaf_part_buffer), and every register keeps the buffer depth that it
-# had, so the trees' balance moves little.
+# Clock leaves and gated trees, after the trees are built.
 #
-# Why: in run 17, 41 clock pins read more than the specification's 60 ps of
-# clock slew at TT, worst 87.3 ps, all on leaves behind the clock gates of
-# the uBTB entries and the update entries, whose few registers lie far
-# apart: a 15-register leaf spanned 75 um from a buffer whose own output
-# read 12.9 ps. Of that run's 899 clock nets on registers, the 788 that
-# spanned 40 um or less read at most 39.4 ps at TT; 14 of the 95 wider ones
-# read more than 50 ps.
+# Gated trees: every buffer below a clock gate becomes cts(gated_buffer).
+# The tree builder gives a gated tree's root and leaf levels its root
+# buffer, a BUFx24, and sets them beside the gate. In run 19 the uBTB
+# entries' gates stand together, so about 60 such BUFx24s stood in two
+# columns at 82.5 and 86.6 um east, 24 to 32 um north: the 8 um square
+# there drew 0.58 mW where the core's squares draw 0.1 to 0.2, and held the
+# worst VSS drop (18.5 mV, 2.65%, against the specification's 2.4%). Run 17,
+# with the same gates and no leaf split, had its worst VSS point in the same
+# place (2.48%).
 #
-# The parts take a BUFx12, not the BUFx24 that the tree builder puts on the
-# gated trees' leaves: in run 19, which gave each part a copy of its leaf's
-# buffer (63 copies, 36 of them BUFx24s on uBTB entries), the worst drop
-# on VSS and VDD lay on uBTB gated-clock BUFx24s and rose from 2.23% to
-# 2.65% and from 1.58% to 2.08% at 900 MHz, over run 17.
+# Leaves: a buffer that drives registers (and the tree builder's dummy
+# loads) and nothing else is moved to the centre of its registers when it
+# stands more than cts(leaf_move) um from it, which takes the gated trees'
+# leaf buffers out of that square and shortens their leaves. A leaf whose
+# registers then span more than cts(leaf_span) um (half-perimeter of their
+# box) has its registers cut in two along the longer side of their box,
+# again and again, until each part spans at most cts(leaf_part_span) um;
+# each part but the first gets a buffer of its own, cts(leaf_part_buffer),
+# on the leaf buffer's input net and placed at the part's centre, and the
+# leaf buffer goes to the centre of the first part. Every register keeps
+# the buffer depth that it had, so the trees' balance moves little.
+#
+# Why the split: in run 17, 41 clock pins read more than the
+# specification's 60 ps of clock slew at TT, worst 87.3 ps, all on leaves
+# behind the clock gates of the uBTB entries and the update entries, whose
+# few registers lie far apart. In run 19, of 957 clock nets on registers
+# the 896 that spanned 50 um or less (driver included) read at most 58.7
+# ps, and at most 37.8 but for one net; wider ones up to 79.4. Run 19's
+# reworked split (leaves over 40 um, parts of 35, 247 new buffers on the
+# trunk nets) overflowed global route by 28 gcells at 89 to 97 um east, 34
+# to 43 um north, beside the same square.
 
 proc leaf_span {points} {
   set xs [lmap point $points {lindex $point 0}]
@@ -71,8 +80,43 @@ proc dummy_load {inst} {
   return [expr {$outputs > 0}]
 }
 
+# Buffers below each clock gate, level by level
+set gated_master [[ord::get_db] findMaster $cts(gated_buffer)]
+set gated_swaps 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set pending {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend pending [$iterm getNet]
+    }
+  }
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^BUF} [[$load getMaster] getName]]} {
+        continue
+      }
+      if {[[$load getMaster] getName] ne $cts(gated_buffer)} {
+        $load swapMaster $gated_master
+        incr gated_swaps
+      }
+      set output [[$load findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend pending $output
+      }
+    }
+  }
+}
+puts "gated trees: $gated_swaps buffers made $cts(gated_buffer)"
+
 set part_master [[ord::get_db] findMaster $cts(leaf_part_buffer)]
 set split_leaves 0
+set moved_leaves 0
 set leaf_copies 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -81,10 +125,8 @@ foreach net [$block getNets] {
   set driver ""
   set sinks {}
   set others 0
-  set points {}
   foreach iterm [$net getITerms] {
     lassign [$iterm getAvgXY] found x y
-    lappend points [list $x $y]
     set inst [$iterm getInst]
     if {[$iterm isOutputSignal]} {
       set driver $iterm
@@ -99,11 +141,18 @@ foreach net [$block getNets] {
       || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
     continue
   }
-  lassign [leaf_span $points] wide high
+  set buffer [$driver getInst]
+  lassign [leaf_span $sinks] wide high
   if {$wide + $high <= $cts(leaf_span) * $dbu} {
+    lassign [part_centre $sinks] x y
+    lassign [$driver getAvgXY] found driver_x driver_y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $cts(leaf_move) * $dbu} {
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr moved_leaves
+    }
     continue
   }
-  set buffer [$driver getInst]
   set input [[$buffer findITerm A] getNet]
   set parts [leaf_parts $sinks]
   $buffer swapMaster $part_master
@@ -132,4 +181,4 @@ foreach net [$block getNets] {
 }
 detailed_placement
 check_placement
-puts "clock leaves: $split_leaves leaves split, $leaf_copies buffer copies added"
+puts "clock leaves: $moved_leaves leaf buffers moved to their registers, $split_leaves leaves split, $leaf_copies buffers added"

@@ -150,12 +150,17 @@ set cts(cluster_diameter) 40
 set cts(icg_sinks) 60
 
 # Clock leaves whose register pins span more than this (um, half-perimeter
-# with the driver) are split into parts of at most the second figure, each
-# on a buffer of their own (flow/clock_leaves.tcl). In run 17 the
-# leaves of 40 um or less read at most 39.4 ps of clock slew at TT, against
-# the specification's 60; wider ones up to 87.3.
-set cts(leaf_span) 40
-set cts(leaf_part_span) 35
+# of the registers) are split into parts of at most the second figure, each
+# on a buffer of their own; a leaf buffer more than cts(leaf_move) um from
+# its registers' centre moves there; every buffer below a clock gate is
+# cts(gated_buffer) (flow/clock_leaves.tcl). In run 19 the leaves of 50 um
+# or less, driver included, read at most 37.8 ps of clock slew at TT but
+# for one net (58.7, a 25 um leaf beside the uBTB gates' buffers), against
+# the specification's 60; wider ones up to 79.4.
+set cts(leaf_span) 50
+set cts(leaf_part_span) 45
+set cts(leaf_move) 10
+set cts(gated_buffer) BUFx12_ASAP7_75t_L
 set cts(leaf_part_buffer) BUFx12_ASAP7_75t_L
 
 # Clock insertion: the mean clk arrival at the registers in release 1.2's
