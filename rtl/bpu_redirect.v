@@ -1,8 +1,14 @@
 // Back-end redirect link, two-entry queue and east crossing register.
-// Both entries are offered to the selection: the head, and the second entry
-// when it belongs to the other thread, so that one thread waiting for credits
-// does not hold up the other thread's redirect. Redirects of one thread keep
-// their order.
+// The queue holds at most one redirect of each thread: one that arrives while
+// a redirect of its thread is queued and not taken in that cycle replaces it,
+// and the replaced one gives no target and no flush. A later redirect of a
+// thread names a block no younger than the earlier one's, since the back end
+// drops the blocks behind a redirected one, so its flush and restore cover
+// the earlier one's. The replaced redirect's link credit returns at once, so
+// one thread's waiting redirects never hold the link's credits from the other
+// thread. Both entries are offered to the selection: the head, and the second
+// entry, which belongs to the other thread, so that one thread waiting for
+// credits does not hold up the other thread's redirect.
 module bpu_redirect (
     input          clk,
     input          rst_n,
@@ -77,8 +83,20 @@ module bpu_redirect (
     reg                   second_valid_q;
     reg [RECORD_BITS-1:0] second_record_q;
 
-    wire head_free = ~head_valid_q | be_accept;
-    wire second_free = ~second_valid_q | second_accept;
+    wire head_thread = head_record_q[RECORD_BITS-1];
+    wire second_thread_q = second_record_q[RECORD_BITS-1];
+    wire west_thread = west_record_q[RECORD_BITS-1];
+
+    // Entries that stay, and a new redirect that replaces one of its thread.
+    // The link's two credits allow at most two redirects between the west
+    // input register and the queue, so a new one that replaces none always
+    // finds an entry.
+    wire head_stays = head_valid_q & ~be_accept;
+    wire second_stays = second_valid_q & ~second_accept;
+    wire replace_head = west_valid_q & head_stays & (head_thread == west_thread);
+    wire replace_second = west_valid_q & second_stays & (second_thread_q == west_thread);
+    wire replace = replace_head | replace_second;
+    wire west_enters = west_valid_q & ~replace;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -86,22 +104,23 @@ module bpu_redirect (
             head_record_q <= {RECORD_BITS{1'b0}};
             second_valid_q <= 1'b0;
             second_record_q <= {RECORD_BITS{1'b0}};
-        end else if (head_free) begin
-            head_valid_q <= second_valid_q | west_valid_q;
-            head_record_q <= second_valid_q ? second_record_q : west_record_q;
-            second_valid_q <= second_valid_q & west_valid_q;
-            second_record_q <= west_record_q;
-        end else if (second_free) begin
-            second_valid_q <= west_valid_q;
+        end else if (head_stays) begin
+            if (replace_head) begin
+                head_record_q <= west_record_q;
+            end
+            second_valid_q <= second_stays | west_enters;
+            if (replace_second || !second_stays) begin
+                second_record_q <= west_record_q;
+            end
+        end else begin
+            head_valid_q <= second_stays | west_enters;
+            head_record_q <= (second_stays && !replace_second) ? second_record_q : west_record_q;
+            second_valid_q <= second_stays & west_enters;
             second_record_q <= west_record_q;
         end
     end
 
-    // The second entry may pass the head only when the threads differ
-    wire head_thread = head_record_q[RECORD_BITS-1];
-    wire second_thread_q = second_record_q[RECORD_BITS-1];
-
-    assign second_valid = second_valid_q & (second_thread_q != head_thread);
+    assign second_valid = second_valid_q;
     assign second_thread = second_thread_q;
     assign second_record = second_record_q[RECORD_BITS-2:0];
 
@@ -114,18 +133,21 @@ module bpu_redirect (
     assign accept_thread = second_accept ? second_thread_q : head_thread;
     assign accept_ftq_idx = second_accept ? second_record_q[RECORD_BITS-2 -: 5] : head_record_q[RECORD_BITS-2 -: 5];
 
-    // Credits: the depth once the tables are first ready, then one per accepted redirect
+    // Credits: the depth once the tables are first ready, then one per
+    // accepted or replaced redirect. Both in one cycle would take three
+    // redirects between the west input register and the queue, more than the
+    // link's two credits allow.
     reg [1:0] grant_q;
     reg       credit_q;
 
-    wire grant = ready & (grant_q != 2'd0) & ~accept;
+    wire grant = ready & (grant_q != 2'd0) & ~accept & ~replace;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             grant_q <= 2'd2;
             credit_q <= 1'b0;
         end else begin
-            credit_q <= accept | grant;
+            credit_q <= accept | replace | grant;
             if (grant) begin
                 grant_q <= grant_q - 2'd1;
             end
