@@ -9,12 +9,15 @@ the specification. Addresses are instruction addresses ``pc[38:1]``; bit 0 of a
 
 Release 2.0 behaves at every port exactly as release 1.2 does, cycle for
 cycle, at 1.0 GHz or at 900 MHz, except for its identification values
-(Identification, below) and three cases of redirect selection. In release
+(Identification, below) and five cases of redirect selection. In release
 1.2 a thread's queued back-end redirect cancels the thread's waiting or
 fresh table redirect only when it is taken, a back-end redirect queued
-behind one of the other thread waits while that thread has no credit, and a
+behind one of the other thread waits while that thread has no credit, a
 thread whose back-end redirect is queued behind one of the other thread can
-still start ordinary blocks. Collisions, below, gives release 2.0's rules.
+still start ordinary blocks, a thread's second waiting back-end redirect
+queues behind its first and holds the link's last credit, and a back-end
+redirect whose thread holds no ``ftq_`` credit waits for one even when only
+its own flush can free one. Collisions, below, gives release 2.0's rules.
 
 Clocks and resets
 -----------------
@@ -115,6 +118,18 @@ waits only when both reserved credits of its thread are already held by
 earlier redirect targets that the receiver has not freed, which takes three
 redirects of one thread with no block of that thread freed in between.
 
+A back-end redirect never waits for an ``ftq_`` credit that only its own
+flush can free. When its thread holds no ``ftq_`` credit but has a block
+younger than the redirected one, the target goes on the credit of an entry
+that the flush drops. The flush leaves with the target on ``ic_``, four
+cycles before the target's ``ftq_`` transfer, so the queue never holds more
+than 16 entries of a thread. The bpu then owes that credit and does not
+count the next ``ftq_credit`` pulse of the thread. For example, with the
+thread's 16 entries at indices 4 to 19 held and block 3 already freed, a
+back-end redirect of block 3 puts its target on ``ic_`` at *P* + 3 with the
+flush of index 3, and of the 16 credits that the queue returns for indices
+4 to 19 the bpu counts 15.
+
 The bpu counts a pulse on ``ic_credit`` or ``ftq_credit`` from the second
 cycle after ``rst_n`` rises, so a partner must not return one earlier. A
 credit on the pins in cycle *n* can carry a block on ``ic_`` in cycle
@@ -181,8 +196,14 @@ back-end redirect, which gives its start address.
 A redirect on the pins in cycle *P* puts its target on ``ic_`` in cycle
 *P* + 3, or *P* + 4 after a collision (Collisions, below). Either way it is
 within the four-cycle limit. The redirect is queued from cycle *P* + 2 until
-the cycle before its target is on ``ic_``. At most two are queued, in
-arrival order.
+the cycle before its target is on ``ic_``. At most one redirect of each
+thread is queued. A redirect on the pins in cycle *P* replaces one of its
+thread that is still queued in cycle *P* + 1 and is not taken in that cycle
+(its target is not on ``ic_`` by *P* + 2). The replaced redirect gives no
+target and no flush, and its credit returns at once, in cycle *P* + 2. The
+back end drops every block behind a redirected one, so a later redirect of
+a thread names a block no younger than the earlier one's, and its flush and
+restore cover the earlier one's.
 
 West edge: resolved update
 --------------------------
@@ -342,7 +363,8 @@ left on ``ic_``, carrying the tables' final answer.
 
 Every back-end redirect gives one flush, with its thread and
 ``be_redir_ftq_idx``, in the cycle in which its target is on ``ic_``. This
-includes a thread's first redirect after reset. ``ftq_flush_*`` and a table
+includes a thread's first redirect after reset. A redirect replaced in the
+queue by a later one of its thread gives none. ``ftq_flush_*`` and a table
 redirect on ``ftq_redir_valid`` are separate, and both can be asserted in one
 cycle, for the same thread or for different ones.
 A back-end flush always comes after every transfer of the blocks that it
@@ -424,10 +446,13 @@ Collisions
        is taken or kept while the back-end redirect is queued
    * - two table redirects that have waited, one of each thread
      - thread 0's goes first
-   * - two back-end redirects queued
-     - taken in arrival order, one per cycle, except that when they belong to
-       different threads and the earlier one's thread has no credit, the later
-       one goes first
+   * - two back-end redirects of one thread
+     - the later one replaces the earlier one while the earlier one is queued
+       and not taken. The earlier one gives no target and no flush, and its
+       ``be_redir_`` credit returns at once
+   * - two back-end redirects of different threads queued
+     - taken in arrival order, one per cycle, except that when the earlier
+       one's thread has no credit, the later one goes first
    * - a redirect and the bank hold
      - the redirect goes ahead; the hold applies to the next ordinary block
    * - a table update and a read in one bank
@@ -456,7 +481,10 @@ Collisions
        later
    * - ``ic_`` or ``ftq_`` credits of a thread at zero
      - the thread starts no block, and a redirect target of the thread waits
-       too. It does not hold up a redirect of the other thread
+       too, except that a back-end redirect goes on the ``ftq_`` credit that
+       its own flush frees when the thread has a block younger than the
+       redirected one (Link protocol, above). It does not hold up a redirect
+       of the other thread, on ``ic_`` or on the ``be_redir_`` link
    * - credits at their maximum
      - a credit beyond the depth is a protocol error of the receiver; the count
        saturates at the depth

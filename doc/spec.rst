@@ -104,27 +104,42 @@ Threads and selection
 ^^^^^^^^^^^^^^^^^^^^^
 
 A thread is idle after reset until its first back-end redirect. Back-end
-redirects wait in a two-entry queue after the west input register, in
-arrival order. Each cycle one block is chosen for F0 of the next cycle, by
-this priority:
+redirects wait in a two-entry queue after the west input register, which
+holds at most one of each thread. A redirect that leaves the west input
+register while one of its thread is queued and not taken in that cycle
+replaces it, and the replaced one gives no target and no flush. The back end
+drops the blocks behind a redirected one, so the later redirect names a
+block no younger than the earlier one's and its flush and restore cover the
+earlier one's. Its link credit returns at once, so one thread's waiting
+redirects never hold the link from the other thread. Each cycle one block is
+chosen for F0 of the next cycle, by this priority:
 
 #. a table redirect that has already waited, thread 0's before thread 1's;
 #. the back-end redirect at the head of the queue;
-#. the second back-end redirect in the queue, when it belongs to the other
+#. the second back-end redirect in the queue, which belongs to the other
    thread;
 #. a table redirect that has just been raised;
 #. an ordinary block of an eligible thread, alternating when both are eligible.
 
 Each redirect needs one ``ic_`` and one ``ftq_`` credit of its thread, and
-every candidate needs the tables ready. The second queue entry is offered
-only when its thread differs from the head's, so back-end redirects of one
-thread are taken in order. It goes ahead of the head when the head's thread
-has no credit and its own thread has one. A back-end redirect of thread *t*
-in either entry cancels *t*'s table redirects at once. A waiting table
-redirect of *t* is dropped, and one that reaches the selection while the
-back-end redirect is queued is neither taken nor kept. A table redirect
-that has waited therefore goes first only against the other thread's
-back-end redirect.
+every candidate needs the tables ready. The second queue entry goes ahead of
+the head when the head's thread has no credit and its own thread has one. A
+back-end redirect of thread *t* in either entry cancels *t*'s table
+redirects at once. A waiting table redirect of *t* is dropped, and one that
+reaches the selection while the back-end redirect is queued is neither
+taken nor kept. A table redirect that has waited therefore goes first only
+against the other thread's back-end redirect.
+
+A back-end redirect must not wait for an ``ftq_`` credit that only its own
+flush can free. The queue frees a block younger than a redirected one only on
+that redirect's flush, and table redirect targets can hold a thread's last
+credits while the redirected block itself has already been freed. So when
+the thread holds an ``ic_`` credit but no ``ftq_`` credit, and has a block
+younger than the redirected one (its next queue index is not
+``be_redir_ftq_idx + 1``), the back-end redirect goes on the credit of an
+entry that its flush drops. The thread then owes one ``ftq_`` credit
+(``ftq_owed_q``), and the next credit that returns or is reclaimed settles
+it instead of being counted.
 
 A thread is eligible for an ordinary block when it is active, has no table
 redirect raised, registered or waiting and no back-end redirect in either
@@ -589,8 +604,8 @@ by the stage in which they are valid.
    * - ``bpu_redirect``
      - ``bpu_nfp``
      - ``be_valid`` and the fields of the head of the queue, ``second_valid``,
-       ``second_thread`` and ``second_record`` for the second entry when its
-       thread differs from the head's, and ``be_pending[1:0]``, the threads
+       ``second_thread`` and ``second_record`` for the second entry, which
+       belongs to the other thread, and ``be_pending[1:0]``, the threads
        with a back-end redirect in either entry. ``bpu_nfp`` answers with
        ``be_accept`` or ``second_accept``
    * - ``bpu_redirect``
@@ -1010,13 +1025,13 @@ Release 2.0
 
 Release 2.0 is a new set of base layers for a faster speed grade of the
 core. It is built to close at 1.0 GHz at SS with release 1.2's function,
-apart from three cases of redirect selection (below), and with its
+apart from five cases of redirect selection (below), and with its
 outline, pins and clock insertion, so that the chip can take it in release
 1.2's place, and the same layout is also signed off at 900 MHz with the
 specification's own limits. The cycle latencies, throughput, modes, test,
 SLVT share, routing layers and drop limit are unchanged. The bench is
-release 1.2's with the two redirect cases added to its ``test=credits``
-run, so every gain in speed comes from the design and none from the checks.
+release 1.2's with the redirect cases added to its ``test=credits`` run, so
+every gain in speed comes from the design and none from the checks.
 
 At 900 MHz release 1.1's worst path had +16.3 ps at SS (run 12), from
 ``u_nfp.ic_addr_q`` through the next-fetch loop to a return-stack clock-gate
@@ -1042,8 +1057,10 @@ path within 111 ps of the period. These are the changes:
 The ports must be cycle-equal to release 1.2's except in the redirect
 selection (Threads and selection, above). Release 1.2 cancels a thread's
 waiting or fresh table redirect only when the thread's back-end redirect is
-taken, never lets the second queue entry pass the head, and counts only the
-head against a thread's eligibility for ordinary blocks. ``make lockstep``
+taken, never lets the second queue entry pass the head, counts only the
+head against a thread's eligibility for ordinary blocks, queues a thread's
+second back-end redirect behind its first, and makes a back-end redirect
+wait for an ``ftq_`` credit that only its own flush can free. ``make lockstep``
 (``scripts/lockstep.sh``) checks everything else. It builds release 1.2's
 RTL (commit 81f511f's rtl/ with its eco/rtl.patch, then
 ``tests/lockstep/redirect_repair.patch`` for release 2.0's redirect
