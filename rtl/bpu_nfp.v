@@ -154,9 +154,9 @@ module bpu_nfp #(
     reg  [1:0]  ftq_credit_q;
     reg  [1:0]  credit_one_q;
     reg  [1:0]  credit_three_q;
-    // A back-end redirect's target that went on the ftq_ credit of an entry
-    // that its own flush drops leaves its thread owing that credit
-    reg  [1:0]  ftq_owed_q;
+    // ftq_ credits that back-end redirects of each thread took from entries
+    // that their own flushes drop, and that the thread still owes
+    reg  [3:0]  ftq_owed_q;
 
     // Waiting table redirects. We keep one per thread because a second can
     // arrive while the first waits for credits or for the tables to be ready.
@@ -371,11 +371,13 @@ module bpu_nfp #(
     // that its own flush frees, when the thread has a block younger than the
     // redirected one: the queue frees a block younger than a redirected one
     // only on that redirect's flush, so the redirect must not wait for it.
-    // The thread then owes the credit, and the next credit that returns
-    // settles the debt.
+    // The thread then owes the credit, and the next credit that returns or
+    // is reclaimed settles the debt. Each borrowing redirect's own target is
+    // a younger block for a later redirect of the thread, so two redirects on
+    // consecutive cycles both go at once, owing two.
     wire [1:0] borrow_ok;
-    assign borrow_ok[0] = active_q[0] & (ic_count_q[3:0] != 4'd0) & (ftq_count_q[4:0] == 5'd0) & ~ftq_owed_q[0];
-    assign borrow_ok[1] = active_q[1] & (ic_count_q[7:4] != 4'd0) & (ftq_count_q[9:5] == 5'd0) & ~ftq_owed_q[1];
+    assign borrow_ok[0] = active_q[0] & (ic_count_q[3:0] != 4'd0) & (ftq_count_q[4:0] == 5'd0) & (ftq_owed_q[1:0] != 2'd3);
+    assign borrow_ok[1] = active_q[1] & (ic_count_q[7:4] != 4'd0) & (ftq_count_q[9:5] == 5'd0) & (ftq_owed_q[3:2] != 2'd3);
     wire [4:0] be_next_idx = be_thread ? next_idx_q[9:5] : next_idx_q[4:0];
     wire [4:0] second_next_idx = second_thread ? next_idx_q[9:5] : next_idx_q[4:0];
     wire       be_borrow = borrow_ok[be_thread] & (be_next_idx != be_ftq_idx + 5'd1);
@@ -461,8 +463,8 @@ module bpu_nfp #(
     wire [7:0] ic_count_kept;
     wire [9:0] ftq_count_taken;
     wire [9:0] ftq_count_kept;
-    wire [1:0] ftq_owed_taken;
-    wire [1:0] ftq_owed_kept;
+    wire [3:0] ftq_owed_taken;
+    wire [3:0] ftq_owed_kept;
     wire [1:0] credit_one_taken;
     wire [1:0] credit_one_kept;
     wire [1:0] credit_three_taken;
@@ -477,8 +479,8 @@ module bpu_nfp #(
             assign take[th] = chosen & (chosen_thread == THREAD);
             assign ic_count_taken[4*th +: 4] = ic_count_next(ic_count_q[4*th +: 4], 1'b1, ic_credit_q[th]);
             assign ic_count_kept[4*th +: 4] = ic_count_next(ic_count_q[4*th +: 4], 1'b0, ic_credit_q[th]);
-            assign {ftq_owed_taken[th], ftq_count_taken[5*th +: 5]} = ftq_count_next(ftq_owed_q[th], ftq_count_q[5*th +: 5], 1'b1, ftq_credit_q[th], reclaimed);
-            assign {ftq_owed_kept[th], ftq_count_kept[5*th +: 5]} = ftq_count_next(ftq_owed_q[th], ftq_count_q[5*th +: 5], 1'b0, ftq_credit_q[th], reclaimed);
+            assign {ftq_owed_taken[2*th +: 2], ftq_count_taken[5*th +: 5]} = ftq_count_next(ftq_owed_q[2*th +: 2], ftq_count_q[5*th +: 5], 1'b1, ftq_credit_q[th], reclaimed);
+            assign {ftq_owed_kept[2*th +: 2], ftq_count_kept[5*th +: 5]} = ftq_count_next(ftq_owed_q[2*th +: 2], ftq_count_q[5*th +: 5], 1'b0, ftq_credit_q[th], reclaimed);
             assign credit_one_taken[th] = (ic_count_taken[4*th +: 4] != 4'd0) & (ftq_count_taken[5*th +: 5] != 5'd0);
             assign credit_one_kept[th] = (ic_count_kept[4*th +: 4] != 4'd0) & (ftq_count_kept[5*th +: 5] != 5'd0);
             assign credit_three_taken[th] = (ic_count_taken[4*th +: 4] >= 4'd3) & (ftq_count_taken[5*th +: 5] >= 5'd3);
@@ -500,7 +502,7 @@ module bpu_nfp #(
             ftq_credit_q <= 2'b00;
             credit_one_q <= 2'b00;
             credit_three_q <= 2'b00;
-            ftq_owed_q <= 2'b00;
+            ftq_owed_q <= 4'd0;
         end else begin
             ic_credit_q <= ic_credit;
             ftq_credit_q <= ftq_credit;
@@ -523,13 +525,13 @@ module bpu_nfp #(
                 if (take[t]) begin
                     ic_count_q[4*t +: 4] <= ic_count_taken[4*t +: 4];
                     ftq_count_q[5*t +: 5] <= ftq_count_taken[5*t +: 5];
-                    ftq_owed_q[t] <= ftq_owed_taken[t];
+                    ftq_owed_q[2*t +: 2] <= ftq_owed_taken[2*t +: 2];
                     credit_one_q[t] <= credit_one_taken[t];
                     credit_three_q[t] <= credit_three_taken[t];
                 end else begin
                     ic_count_q[4*t +: 4] <= ic_count_kept[4*t +: 4];
                     ftq_count_q[5*t +: 5] <= ftq_count_kept[5*t +: 5];
-                    ftq_owed_q[t] <= ftq_owed_kept[t];
+                    ftq_owed_q[2*t +: 2] <= ftq_owed_kept[2*t +: 2];
                     credit_one_q[t] <= credit_one_kept[t];
                     credit_three_q[t] <= credit_three_kept[t];
                 end
@@ -681,23 +683,23 @@ module bpu_nfp #(
     endfunction
 
     // A returned credit and a reclaimed one can arrive together
-    // The thread's ftq_ credits less any owed credit; {owed, count}. A take
-    // at zero credits is a borrowing back-end redirect (owed 1, count 0).
-    function [5:0] ftq_count_next;
-        input       owed;
+    // The thread's ftq_ credits less what it owes, as {owed, count}; a take
+    // at zero credits is a borrowing back-end redirect
+    function [6:0] ftq_count_next;
+        input [1:0] owed;
         input [4:0] count;
         input       take;
         input       credit;
         input       reclaimed;
         reg   [6:0] sum;
         begin
-            sum = {2'b00, count} + {6'd0, credit} + {6'd0, reclaimed} - {6'd0, take} - {6'd0, owed};
+            sum = {2'b00, count} + {6'd0, credit} + {6'd0, reclaimed} - {6'd0, take} - {5'd0, owed};
             if (sum[6]) begin
-                ftq_count_next = {1'b1, 5'd0};
+                ftq_count_next = {2'd0 - sum[1:0], 5'd0};
             end else if (sum > 7'd16) begin
-                ftq_count_next = {1'b0, 5'd16};
+                ftq_count_next = {2'd0, 5'd16};
             end else begin
-                ftq_count_next = {1'b0, sum[4:0]};
+                ftq_count_next = {2'd0, sum[4:0]};
             end
         end
     endfunction
