@@ -141,11 +141,13 @@ last column says whether the covering test or run is in place.
        redirect at the head of the queue, the second queued back-end redirect
        when it belongs to the other thread, fresh table redirect, ordinary
        block. A queued back-end redirect cancels its own thread's table
-       redirects. The hold never delays a redirect.
+       redirects, and replaces a queued one of its own thread, so one thread
+       never holds both link credits. The hold never delays a redirect.
      - ``test=redirects``, both redirects in one cycle; ``test=credits``, a
        back-end redirect while its own thread's table redirect waits for the
-       last queue credit, and one behind the other thread's queued redirect
-       that has no credit.
+       last queue credit, one behind the other thread's queued redirect
+       that has no credit, and the other thread's redirect while a thread's
+       second waiting redirect replaces its first.
      - in place
    * - R2-1
      - medium
@@ -156,8 +158,14 @@ last column says whether the covering test or run is in place.
      - The receiver returns the credit of each dropped entry once, through the
        ordinary credit path, and two credits per thread stay reserved for
        redirect targets. A target waits only after three redirects of one
-       thread with nothing freed, which is stated in the interface.
-     - ``test=credits`` and ``test=redirects``.
+       thread with nothing freed, which is stated in the interface. A
+       back-end redirect never waits for a credit that only its own flush
+       can free: with younger blocks held it takes the credit that the flush
+       frees, and the thread owes it.
+     - ``test=credits`` (the redirected block freed one or three cycles
+       before the redirect, with table redirect targets on the last credits,
+       and two redirects of one thread on consecutive cycles at zero
+       credits) and ``test=redirects``.
      - in place
    * - R2-2
      - medium

@@ -123,12 +123,20 @@ flush can free. When its thread holds no ``ftq_`` credit but has a block
 younger than the redirected one, the target goes on the credit of an entry
 that the flush drops. The flush leaves with the target on ``ic_``, four
 cycles before the target's ``ftq_`` transfer, so the queue never holds more
-than 16 entries of a thread. The bpu then owes that credit and does not
-count the next ``ftq_credit`` pulse of the thread. For example, with the
-thread's 16 entries at indices 4 to 19 held and block 3 already freed, a
-back-end redirect of block 3 puts its target on ``ic_`` at *P* + 3 with the
-flush of index 3, and of the 16 credits that the queue returns for indices
-4 to 19 the bpu counts 15.
+than 16 entries of a thread. The bpu then owes that credit, and the next
+credit of the thread that returns on ``ftq_credit``, or that the bpu takes
+back from a block it squashed before ``ftq_``, settles it instead of being
+counted. A thread may owe up to three, so back-end redirects of one thread
+on consecutive cycles each go at once. For example, with the thread's 16
+entries at indices 4 to 19 held and block 3 already freed, a back-end
+redirect of block 3 puts its target on ``ic_`` at *P* + 3 with the flush of
+index 3, and the thread is square again with the first credit that comes
+back.
+
+This relies on a rule of the fetch target queue: it frees a block younger
+than a redirected one only on that redirect's flush. The back end never
+commits a block on the wrong path, so a queue that frees entries only on
+commit and on flush keeps it.
 
 The bpu counts a pulse on ``ic_credit`` or ``ftq_credit`` from the second
 cycle after ``rst_n`` rises, so a partner must not return one earlier. A

@@ -137,9 +137,11 @@ credits while the redirected block itself has already been freed. So when
 the thread holds an ``ic_`` credit but no ``ftq_`` credit, and has a block
 younger than the redirected one (its next queue index is not
 ``be_redir_ftq_idx + 1``), the back-end redirect goes on the credit of an
-entry that its flush drops. The thread then owes one ``ftq_`` credit
-(``ftq_owed_q``), and the next credit that returns or is reclaimed settles
-it instead of being counted.
+entry that its flush drops. The thread then owes that ``ftq_`` credit
+(``ftq_owed_q``, up to three), and the next credit that returns or is
+reclaimed settles it instead of being counted. The target of a borrowing
+redirect is itself a younger block for the thread's next back-end redirect,
+so two on consecutive cycles both leave at *P* + 3.
 
 A thread is eligible for an ordinary block when it is active, has no table
 redirect raised, registered or waiting and no back-end redirect in either
