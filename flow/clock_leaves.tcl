@@ -10,14 +10,10 @@
 # with the same gates and no leaf split, had its worst VSS point in the same
 # place (2.48%).
 #
-# Leaves: a buffer below a clock gate that drives registers (and the tree
-# builder's dummy loads) and nothing else is moved to the centre of its
-# registers when it stands more than cts(leaf_move) um from it, which takes
-# the gated trees' leaf buffers out of that square and shortens their
-# leaves. The free trees' leaves stay where the tree builder balanced them:
-# moved too, on run 18's placement, one on the next-fetch unit's PC took
-# 95 ps more wire delay on its input net, and setup at global route fell
-# from -36.2 to -88.1 ps before repair. A leaf whose
+# Leaves: a buffer that drives registers (and the tree builder's dummy
+# loads) and nothing else is moved to the centre of its registers when it
+# stands more than cts(leaf_move) um from it, which takes the gated trees'
+# leaf buffers out of that square and shortens their leaves. A leaf whose
 # registers then span more than cts(leaf_span) um (half-perimeter of their
 # box) has its registers cut in two along the longer side of their box,
 # again and again, until each part spans at most cts(leaf_part_span) um;
@@ -109,7 +105,6 @@ foreach inst [$block getInsts] {
         $load swapMaster $gated_master
         incr gated_swaps
       }
-      set gated_buffers([$load getName]) 1
       set output [[$load findITerm Y] getNet]
       if {$output ne "NULL"} {
         lappend pending $output
@@ -149,9 +144,6 @@ foreach net [$block getNets] {
   set buffer [$driver getInst]
   lassign [leaf_span $sinks] wide high
   if {$wide + $high <= $cts(leaf_span) * $dbu} {
-    if {![info exists gated_buffers([$buffer getName])]} {
-      continue
-    }
     lassign [part_centre $sinks] x y
     lassign [$driver getAvgXY] found driver_x driver_y
     if {abs($x - $driver_x) + abs($y - $driver_y) > $cts(leaf_move) * $dbu} {
