@@ -193,6 +193,12 @@ set cts(wire_delay_per_um) 0.3
 # Repair after the tree: the margins cover the step to routed parasitics.
 # Hold takes the delay cells, which the synthesis list bars.
 set cts(setup_margin) 30
+# Share of the violating endpoints that the tree stage's setup repair works
+# on, in percent. At 100, this RTL's tree stage (-34.3 ps, 1,244 return-stack
+# row endpoints short of the margin) ran 31 minutes without finishing its
+# first pass; global route's repair, on all endpoints, took 12 minutes from
+# -61.6 ps on the previous RTL, so the tree stage takes the worst path only.
+set cts(repair_tns) 0
 set cts(hold_margin) 5
 set cts(hold_cells) {*/HB*xp67_ASAP7_75t_L}
 

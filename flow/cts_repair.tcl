@@ -23,7 +23,7 @@ estimate_parasitics -placement
 # kit's scan flops check SI against the clock whatever SE holds.
 set step [clock milliseconds]
 repair_design
-repair_timing -setup -setup_margin $cts(setup_margin) -repair_tns 100
+repair_timing -setup -setup_margin $cts(setup_margin) -repair_tns $cts(repair_tns)
 
 # Hold repair may use the kit's delay cells, which give as much delay as
 # several buffers. The platform's *xp* pattern bars them for everything else.
