@@ -371,8 +371,9 @@ last column says whether the covering test or run is in place.
        test-lockstep``, which writes a pushed row a cycle late
        (``tests/cases/lockstep_ras_late.sed``) and must fail, first at
        ``ic_addr`` in the lone return and in that bench's own check.
-     - in place: on the RTL of 8a8928e with the bench of 891601b the 13
-       runs are equal over 82,995 ``clk`` cycles, and the fault fails 4 of
+     - in place: on the RTL of 9225f46 with the bench of 0ea24d4 (CI at
+       that commit) the 13 runs are equal over 88,511 ``clk`` cycles, and
+       the fault fails 4 of
        the 13 (``test=returns``,
        ``test=ring``, ``test=random +seed=3`` and the lone return). The
        comparison in a full ``make signoff``: release run (to come)

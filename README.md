@@ -27,19 +27,16 @@ in [runs/](runs/README.rst).
 
 ## Status
 
-**Release 2.0 is not signed off.** Run 19
-([runs/19_leaves.rst](runs/19_leaves.rst)) laid out this commit's RTL
-(7a1e8a9's; later commits change only the flow, documents and pending
-rows): `make signoff` at 6d4e7f8 with every thread count pinned, its
-synthesis, floorplan and placement taken from run 18 at 7a1e8a9, whose
-inputs to those stages are the same. Its final layout meets setup and
-hold in every mode at SS, TT and FF for the 1.0 GHz grade (+33.1 / +6.2
-ps) and for 900 MHz (+144.1 / +6.2 ps), has no router marker, no load
-over its limit, and passes equivalence, LVS, gate-level simulation,
-crossings, constraints, coverage and mutants; the project's four-state
-check on its netlist, scan shift, BIST, lockstep, spares, floorplan, feed
-points and LEF pins pass. Both sign-off runs fail (`SIGNOFF FAIL`), and so
-does the clock report:
+**Release 2.0 is not signed off.** This commit's RTL (9225f46's; later
+commits change only the flow, bench and documents) has no signed-off
+layout yet: run 23, `make signoff` at c65ffd9, is its first layout and
+was still running at this commit. Run 19
+([runs/19_leaves.rst](runs/19_leaves.rst)) laid out the RTL before the
+last redirect repair (7a1e8a9's), with the flow of 6d4e7f8. Its final
+layout met setup and hold in every mode at SS, TT and FF for the 1.0 GHz
+grade (+33.1 / +6.2 ps) and for 900 MHz (+144.1 / +6.2 ps), with no router
+marker and no load over its limit, and both sign-off runs failed
+(`SIGNOFF FAIL`) on the checks below, with the clock report:
 
 | check on run 19's layout | limit | run 19 | configuration |
 |---|---|---|---|
@@ -49,22 +46,20 @@ does the clock report:
 | mean clk insertion against release 1.2, `scripts/clock_report.tcl` | within 10 ps of 291.2 ps at SS and 182.6 at FF | 318.8 ps (+27.6) and 203.3 ps (+20.7) | |
 | `record` (900 MHz) | release 1.2's recorded row | a new layout's figures | 900 MHz |
 
-These stand in `signoff/pending` with their figures. Run 17's M2 marker,
-load miss and netlist four-state failure are gone from this layout, and
-their rows with them. Run 19's record gives each miss's cause as read on
-its database. Commit 0873044 changes the flow for three of them (wide clock
-leaves with a dummy load are split too, onto BUFx12s; the root padding
-aims by run 19's estimate offset; the ECO puts a repeater on each listed
-slew net); the drop is expected to follow the clock buffers but is not
-shown to. The ECO's repeaters, tried on a copy of run 19's routed
-database, took the failing net from 337.4 ps (sign-off) to 55.7 ps (the
-flow's extraction), with the design's worst pin then at 308.3 ps. The
-tree-stage changes, run on run 18's placement at 87e3579, met the tree
-stage's timing (+30.7 / +5.0 ps) but failed global route with 28
-overflowed gcells (GRT-0116) on 31 mm more wire than run 19: the 247 part
-buffers, each a new branch of a trunk net, do not route as they stand.
-A new `make signoff` from the tree stage on takes about three hours on
-this machine.
+These stand in `signoff/pending` with their figures. Run 19's record
+gives each miss's cause as read on its database. The flow has changed for
+each since: the ECO puts a repeater on each listed slew net (0873044); the
+root padding aims by run 19's estimate offset; every buffer below a clock
+gate is a BUFx12, leaf buffers move to the centre of their registers, and
+leaves still wider than 50 um split into parts of 45 um (8fa611d), since
+run 19's worst drop lay on a stack of about 60 gated-tree BUFx24s beside
+the uBTB's clock gates (0.58 mW in one 8 um square); and the tree stage's
+setup repair works on the worst path only (c65ffd9). On run 18's
+placement the tree changes routed globally with no overflow (673.8 mm,
+after all 30 of the router's extra iterations), where the split of
+87e3579 had overflowed 28 gcells. Run 22, the same flow on the RTL of
+dc332aa (one owed credit at most), reached +4.2 / +10.3 ps after global
+route's repair with no overflow and was stopped for the RTL of 9225f46.
 
 Run 19's timing through the stages, func mode:
 
@@ -78,21 +73,21 @@ Run 19's timing through the stages, func mode:
 | sign-off, 900 MHz | +144.1 ps, the same path | +6.2 ps | 86.5 mW at TT; VDD drop 2.08% |
 
 The coverage of this commit's RTL, by the sign-off tool's `coverage` check
-in `make ci-bench` at 7a1e8a9, is 99.73% of lines (732 of 734) and 97.58%
-of branches (404 of 414), against 90% for each; run 19's sign-off runs
-read the same. The same call passes the bench (17 of 17) and mutants (29
-of 30, 20 of 20 in control, the survivor proved equal by `make
-prove-mutants`).
+in `make ci-bench` at 0ea24d4 (CI from a fresh clone with an empty HOME,
+21 min 34 s), is 99.73% of lines (745 of 747) and 97.63% of branches (412
+of 422), against 90% for each. The same call passes the bench (17 of 17)
+and mutants (29 of 30, 20 of 20 in control, the survivor the same
+return-stack gate term as before, proved equal by `make prove-mutants`).
 
 Release 2.0 is the core's 1.0 GHz grade, built as a drop-in for release
 1.2 with its outline, its pins (placed from `flow/pins.tcl`, release 1.2's
 list, and compared with its LEF by `make check-lef-pins`) and its clock
 insertion within 10 ps at SS and FF (`scripts/clock_report.tcl`), and with
-release 1.2's function except in three cases of redirect selection that
+release 1.2's function except in five cases of redirect selection that
 release 1.2 gets wrong (*Interface of bpu*, opening and Collisions). `make
 lockstep` compares the two RTLs at every output in every cycle after
-giving release 1.2 the same repair: 13 runs equal over 82,995 `clk`
-cycles. The changes, each in [doc/design_review.rst](doc/design_review.rst)
+giving release 1.2 the same repair: 13 runs equal over 88,511 `clk`
+cycles (CI at 0ea24d4). The changes, each in [doc/design_review.rst](doc/design_review.rst)
 (R4-1 to R4-4) and the specification's Release 2.0 section:
 
 - release 1.2's RTL, bench and model patches folded into the sources; ring
@@ -179,24 +174,20 @@ open item of release 1.1 on pin positions), the clock report against
 release 1.2's insertion with root padding in the tree stage, the split
 clock gates, the 900 MHz configuration's design description and period
 variable, and the BIST and four-state benches at 1.0 ns. For the redirect
-faults of releases 1.2 and 2.0: the repaired selection, both cases in the
-bench with their failure on the RTL before the repair, the rules in the
-interface and specification, and the lockstep comparison with the repair
-given to release 1.2. Coverage in CI's sign-off call, and thirteen
+faults of releases 1.2 and 2.0: the repaired selection (a queued back-end
+redirect cancels its thread's table redirects, passes the other thread's
+head that has no credit, replaces its thread's queued redirect, and takes
+the `ftq_` credit that its own flush frees), every case in the bench with
+its failure on the RTL before the repair, the rules in the interface and
+specification, and the lockstep comparison with the repair given to
+release 1.2. Coverage in CI's sign-off call, and thirteen
 corrections and added rules in the interface, specification and
 integration notes.
 
 Open:
 
-- A signed-off layout of this commit. Run 19's layout fails the checks in
-  the Status table, which stand in `signoff/pending`. The flow changes of
-  0873044 for the clock leaves, the root padding and the slew nets have
-  not been through a sign-off run; the leaf split at 133 leaves overflows
-  global route (28 gcells), so it needs fewer or shorter branches (a
-  larger span, or part buffers fed from the leaf buffer's own position)
-  before the next run. The VSS drop has no change of its own: if the smaller
-  leaf buffers do not bring it under 2.4%, the grid over the next-fetch
-  unit's cells needs one.
+- A signed-off layout of this commit's RTL: run 23 (above). Run 19's
+  misses stand in `signoff/pending` until a layout no longer has them.
 - Release 2.0's release runs, views and their check, the renewed
   `runs/signoff.csv` and the run record against run 14, which need a
   signed-off layout.
@@ -285,8 +276,21 @@ Listed weaknesses:
   1) is caught at 1.0 ns, and its proof stays in the target.
 - A redirect target waits for a credit when three redirects of one thread
   meet a receiver that frees nothing in between (the interface states this).
+  A back-end redirect's borrowed `ftq_` credit relies on the fetch target
+  queue never freeing a block younger than a redirected one before that
+  redirect's flush, which the interface states as the queue's rule; no bench
+  run reached the limit of three owed credits, so the check that a fourth
+  borrow never happens has not fired.
 - The bench has twelve runs, the sign-off tool's most, so a new case shares
-  a run: the two redirect waits run in `test=credits` after a bench reset.
+  a run: the redirect waits (a thread's own table redirect on the last
+  credit, the redirected block freed one or three cycles before the
+  redirect, two borrowing redirects on consecutive cycles, a replaced
+  redirect beside the other thread's, and a redirect behind the other
+  thread's) run in `test=credits` after a bench reset.
+- When a thread's second waiting redirect replaces its first, the other
+  thread's redirect reaches the pins two cycles after the replacing one,
+  when the replaced one's link credit is back, since the back end has spent
+  both credits by then. The bench checks that timing.
 - CI took 23.5 to 31.7 minutes on the machines of runs 08 to 10,
   10.5 minutes at 6062632 on the machine of runs 11 to 14, and 31 minutes
   for the landing of 67efe3c. `.ci/run` from a fresh clone with an empty
@@ -360,6 +364,19 @@ Collisions). Release 1.2 has both faults, so release 2.0 differs from it in
 these cases, and `make lockstep` compares release 2.0 with release 1.2's
 RTL after applying the same repair to it
 (`tests/lockstep/redirect_repair.patch`).
+
+It changed again at commits dc332aa and 9225f46 for two more cases of the
+same causes, each a bench case that failed before (`test=credits`). A
+thread hung when the queue had freed the redirected block and table
+redirect targets held the thread's last `ftq_` credits, since only the
+redirect's own flush could free another. And a thread's two waiting
+back-end redirects held both link credits, so the other thread's redirect
+could not reach the pins. A back-end redirect now takes the `ftq_` credit
+that its own flush frees when the thread has younger blocks (the thread
+owes it, up to three), and a thread's later back-end redirect replaces its
+queued one, whose link credit returns at once (*Interface of bpu*, Link
+protocol and Collisions). Release 1.2's copy in the lockstep comparison
+takes the same change.
 
 ## Building
 
