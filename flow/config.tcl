@@ -224,6 +224,11 @@ set cts(hold_cells) {*/HB*xp67_ASAP7_75t_L}
 # iterations in 3 minutes, at 35% of the resources overall.
 set global_routing(layer_adjustment) {M2 0.45 M3 0.35 M4 0.2 M5 0.1 M6 0.1 M7 0.1}
 set global_routing(congestion_iterations) 30
+# Overflowed gcells left to the detailed router. Run 23's first global
+# route left one gcell at (96.9, 42.75) um, 4 tracks over on M4 and on M6,
+# in the middle band that the west-to-east nets cross, after all 30 extra
+# iterations; run 20's worst gcell lay on the same spot.
+set global_routing(overflow_gcells) 2
 # Run 11's worst setup slack, at return-stack clock-gate enables, read
 # +27.7 ps here, +15.5 ps as routed and +1.2 ps at sign-off: the ECO's
 # bounded route had routed again 1,449 nets beside its 114 delay cells, two

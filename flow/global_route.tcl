@@ -19,8 +19,23 @@ foreach {layer adjustment} $global_routing(layer_adjustment) {
 
 set step [clock milliseconds]
 pin_access
+file delete -force $build/reports/congestion.rpt
 global_route -congestion_iterations $global_routing(congestion_iterations) \
-  -congestion_report_file $build/reports/congestion.rpt -verbose
+  -congestion_report_file $build/reports/congestion.rpt -verbose -allow_congestion
+
+# Overflowed gcells, one entry each in the report, which the router writes
+# only when there are any; a few are left to the detailed router, more stop
+# the stage
+set overflowed 0
+if {[file exists $build/reports/congestion.rpt]} {
+  set report [open $build/reports/congestion.rpt]
+  set overflowed [regexp -all -line {^violation type:} [read $report]]
+  close $report
+}
+puts "global route: $overflowed overflowed gcells, at most $global_routing(overflow_gcells) allowed"
+if {$overflowed > $global_routing(overflow_gcells)} {
+  error "global route: $overflowed overflowed gcells"
+}
 estimate_parasitics -global_routing
 puts "global route: [elapsed $step]"
 
