@@ -19,23 +19,28 @@ foreach {layer adjustment} $global_routing(layer_adjustment) {
 
 set step [clock milliseconds]
 pin_access
-file delete -force $build/reports/congestion.rpt
-global_route -congestion_iterations $global_routing(congestion_iterations) \
-  -congestion_report_file $build/reports/congestion.rpt -verbose -allow_congestion
 
 # Overflowed gcells, one entry each in the report, which the router writes
 # only when there are any; a few are left to the detailed router, more stop
 # the stage
-set overflowed 0
-if {[file exists $build/reports/congestion.rpt]} {
-  set report [open $build/reports/congestion.rpt]
-  set overflowed [regexp -all -line {^violation type:} [read $report]]
-  close $report
+proc check_overflow {report} {
+  global global_routing
+  set overflowed 0
+  if {[file exists $report]} {
+    set file [open $report]
+    set overflowed [regexp -all -line {^violation type:} [read $file]]
+    close $file
+  }
+  puts "global route: $overflowed overflowed gcells in [file tail $report], at most $global_routing(overflow_gcells) allowed"
+  if {$overflowed > $global_routing(overflow_gcells)} {
+    error "global route: $overflowed overflowed gcells"
+  }
 }
-puts "global route: $overflowed overflowed gcells, at most $global_routing(overflow_gcells) allowed"
-if {$overflowed > $global_routing(overflow_gcells)} {
-  error "global route: $overflowed overflowed gcells"
-}
+
+file delete -force $build/reports/congestion.rpt
+global_route -congestion_iterations $global_routing(congestion_iterations) \
+  -congestion_report_file $build/reports/congestion.rpt -verbose -allow_congestion
+check_overflow $build/reports/congestion.rpt
 estimate_parasitics -global_routing
 puts "global route: [elapsed $step]"
 
@@ -51,7 +56,9 @@ unset_dont_use [get_lib_cells $cts(hold_cells)]
 repair_timing -hold -hold_margin $global_routing(hold_margin)
 set_dont_use $synth(dont_use)
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/congestion_after_repair.rpt
+file delete -force $build/reports/congestion_after_repair.rpt
+global_route -end_incremental -congestion_report_file $build/reports/congestion_after_repair.rpt -allow_congestion
+check_overflow $build/reports/congestion_after_repair.rpt
 
 # The hold repair's cells and the incremental route's detours can leave nets
 # over the slew or load limit that the repair before them had met (the
@@ -77,7 +84,9 @@ for {set round 1} {$round <= $global_routing(slew_rounds)} {incr round} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
   detailed_placement
-  global_route -end_incremental
+  file delete -force $build/reports/congestion_slew_$round.rpt
+  global_route -end_incremental -congestion_report_file $build/reports/congestion_slew_$round.rpt -allow_congestion
+  check_overflow $build/reports/congestion_slew_$round.rpt
 }
 check_placement
 puts "repair: [elapsed $step]"
