@@ -248,3 +248,43 @@ of setup uncertainty; placement timing uses ideal clocks and estimated wires.
      - 0
      - 8,945.6
      - `19_leaves.rst`
+   * - 20
+     - 87e3579 (run 18's placement)
+     - global route, failed
+     - +30.7 at the tree stage
+     - not timed
+     - +5.0 at the tree stage
+     - 28 gcells
+     - not routed
+     - not recorded
+     - `23_gated.rst`
+   * - 21
+     - 8fa611d (run 18's placement)
+     - global route's repair, stopped
+     - -88.1 at global route, before repair
+     - not recorded
+     - not recorded
+     - 0
+     - not routed
+     - not recorded
+     - `23_gated.rst`
+   * - 22
+     - 8fa611d, RTL of dc332aa
+     - detailed route, stopped
+     - +4.2 at global route, after repair
+     - not recorded
+     - +10.3 at global route
+     - 0
+     - not routed
+     - not recorded
+     - `23_gated.rst`
+   * - 23
+     - 9225f46 to placement, c65ffd9 tree stage, 1ce16f8 on
+     - see README (Status)
+     - +6.4 at global route, after repair (first attempt)
+     - not recorded
+     - +12.0 at global route
+     - 1 gcell
+     - see README
+     - not recorded
+     - `23_gated.rst`
