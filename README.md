@@ -29,8 +29,9 @@ in [runs/](runs/README.rst).
 
 **Release 2.0 is not signed off.** This commit's RTL (9225f46's; later
 commits change only the flow, bench and documents) has no signed-off
-layout yet: run 23, `make signoff` at c65ffd9, is its first layout and
-was still running at this commit. Run 19
+layout yet. Run 23 ([runs/23_gated.rst](runs/23_gated.rst)), its first
+layout, ran synthesis to placement at 9225f46, the tree stage at c65ffd9
+and global route on at 1ce16f8, and was still running at this commit. Run 19
 ([runs/19_leaves.rst](runs/19_leaves.rst)) laid out the RTL before the
 last redirect repair (7a1e8a9's), with the flow of 6d4e7f8. Its final
 layout met setup and hold in every mode at SS, TT and FF for the 1.0 GHz
@@ -60,6 +61,10 @@ after all 30 of the router's extra iterations), where the split of
 87e3579 had overflowed 28 gcells. Run 22, the same flow on the RTL of
 dc332aa (one owed credit at most), reached +4.2 / +10.3 ps after global
 route's repair with no overflow and was stopped for the RTL of 9225f46.
+Run 23's first global route left one gcell four tracks over on M4 and M6
+at (96.9, 42.75) um, the spot where run 20's worst gcell lay, so global
+route now leaves up to two overflowed gcells to the detailed router and
+stops on more (64dcd61, 1ce16f8); its repair then met +6.4 / +12.0 ps.
 
 Run 19's timing through the stages, func mode:
 
@@ -198,6 +203,15 @@ Open:
 
 Listed weaknesses:
 
+- The return-stack rows' clock gates hang on a shallow net of the free
+  tree, so the rows' registers are clocked about 125 ps before the
+  next-fetch PC registers that launch their data (run 23's global route:
+  282 against 408 ps at SS), and every run's worst setup paths before
+  repair end there. Repair meets them with upsizing and SLVT cells.
+- Global route may leave up to two overflowed gcells to the detailed
+  router (`global_routing(overflow_gcells)`). The spot at (96.9, 42.75) um,
+  where west-to-east nets cross the middle band, overflowed with every
+  placement since run 17 and has not been relieved by the floorplan.
 - The tree builder's balancing does not follow the clock-gate split
   smoothly: on one placement 120 registers a gate gave 317.2 ps of mean
   insertion at SS, 80 gave 340.3 and 60 gave 304.9 (runs/15_tree.rst). The
