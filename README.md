@@ -309,8 +309,8 @@ Listed weaknesses:
   10.5 minutes at 6062632 on the machine of runs 11 to 14, and 31 minutes
   for the landing of 67efe3c. `.ci/run` from a fresh clone with an empty
   HOME passed at 7a1e8a9 in 15 min 56 s on this machine, beside run 17's
-  sign-off runs, and at 4dfab8c in 20 min 23 s, beside an 8-thread ECO
-  trial.
+  sign-off runs, at 4dfab8c in 20 min 23 s, beside an 8-thread ECO
+  trial, and at ffd3dc3 in 21 min 46 s, beside run 23's global route.
 - No ATPG tool is installed on this machine, so stuck-at coverage is not
   measured.
 - The keep attribute on the synchronizer registers, which holds the
