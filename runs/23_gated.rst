@@ -97,7 +97,9 @@ check reads the router's congestion report, which is written only when
 some gcell overflows. A report of three gcells fails it, as it should. The
 stage then repaired to +6.4 ps of setup and +12.0 ps of hold (801 hold
 buffers), and stopped in the incremental route that closes the repair,
-which had no allowance yet (1ce16f8 gives it one).
+which had no allowance yet. At 1ce16f8, which gives it one, the stage
+ended with no overflowed gcell after that route, no slew or load miss,
++2.4 ps of setup at SS and +9.1 ps of hold at FF, in 48.4 minutes.
 
 Before repair, this global route read -229.7 ps at
 ``u_select.tr_target[9]_reg/D``. A second global route of the same

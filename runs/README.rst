@@ -281,10 +281,10 @@ of setup uncertainty; placement timing uses ideal clocks and estimated wires.
    * - 23
      - 9225f46 to placement, c65ffd9 tree stage, 1ce16f8 on
      - see README (Status)
-     - +6.4 at global route, after repair (first attempt)
+     - +2.4 at global route, after repair
      - not recorded
-     - +12.0 at global route
-     - 1 gcell
+     - +9.1 at global route
+     - 1 gcell before repair, 0 after
      - see README
      - not recorded
      - `23_gated.rst`

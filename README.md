@@ -64,7 +64,9 @@ route's repair with no overflow and was stopped for the RTL of 9225f46.
 Run 23's first global route left one gcell four tracks over on M4 and M6
 at (96.9, 42.75) um, the spot where run 20's worst gcell lay, so global
 route now leaves up to two overflowed gcells to the detailed router and
-stops on more (64dcd61, 1ce16f8); its repair then met +6.4 / +12.0 ps.
+stops on more (64dcd61, 1ce16f8). At 1ce16f8 the stage ended with no
+overflowed gcell after its repair's incremental route, +2.4 ps of setup and
++9.1 ps of hold (801 hold buffers, 48.4 min), and detailed route started.
 
 Run 19's timing through the stages, func mode:
 
