@@ -101,6 +101,24 @@ which had no allowance yet. At 1ce16f8, which gives it one, the stage
 ended with no overflowed gcell after that route, no slew or load miss,
 +2.4 ps of setup at SS and +9.1 ps of hold at FF, in 48.4 minutes.
 
+Detailed route then took 101.7 minutes to no marker, with the one gcell
+left over by global route among them:
+
+.. code-block:: text
+
+   violations after each pass: 24928 3966 3190 71 3 2 2 0
+   Total wire length = 559078 um
+
+The setup stage read -13.4 ps in func at SS as routed, against run 19's
+-37.2, and its SLVT swaps took it to +5.3 ps (604, 17 and 0 cells in three
+rounds), against run 19's +29.1.
+
+.. code-block:: text
+
+   setup: round 1, 344 endpoints under 15.0 ps, worst -13.4 ps, 604 cells to swap
+   setup: round 2, 7 endpoints under 15.0 ps, worst -7.2 ps, 17 cells to swap
+   setup: round 3, 3 endpoints under 15.0 ps, worst 5.3 ps, 0 cells to swap
+
 Before repair, this global route read -229.7 ps at
 ``u_select.tr_target[9]_reg/D``. A second global route of the same
 database on 6 threads read -76.6 ps, at a return-stack row. The worst path
@@ -120,8 +138,10 @@ against 408 ps at the next-fetch PC registers that launch their data.
 Open
 ----
 
-- Run 23's detailed route, ECO and sign-off were still running when this
-  record was written. The README gives the stage that it reached.
+- Run 23's ECO was running when this record was written, and no sign-off
+  run has been made on it. Its routed database and the stages before it
+  are kept in the build folder, so ``make signoff`` at 1ce16f8 or later
+  resumes from the ECO.
 - The return-stack rows' clock gates should take their clock from the
   registers' depth of the tree, not from a shallow net. The repairs meet
   the paths, at the cost of upsizing and SLVT cells.

@@ -280,11 +280,11 @@ of setup uncertainty; placement timing uses ideal clocks and estimated wires.
      - `23_gated.rst`
    * - 23
      - 9225f46 to placement, c65ffd9 tree stage, 1ce16f8 on
-     - see README (Status)
-     - +2.4 at global route, after repair
+     - the ECO (running)
+     - +5.3 after detailed route and the SLVT swaps
      - not recorded
      - +9.1 at global route
      - 1 gcell before repair, 0 after
-     - see README
+     - 0 router markers
      - not recorded
      - `23_gated.rst`

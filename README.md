@@ -31,7 +31,7 @@ in [runs/](runs/README.rst).
 commits change only the flow, bench and documents) has no signed-off
 layout yet. Run 23 ([runs/23_gated.rst](runs/23_gated.rst)), its first
 layout, ran synthesis to placement at 9225f46, the tree stage at c65ffd9
-and global route on at 1ce16f8, and was still running at this commit. Run 19
+and global route on at 1ce16f8, and had reached the ECO at this commit. Run 19
 ([runs/19_leaves.rst](runs/19_leaves.rst)) laid out the RTL before the
 last redirect repair (7a1e8a9's), with the flow of 6d4e7f8. Its final
 layout met setup and hold in every mode at SS, TT and FF for the 1.0 GHz
@@ -66,7 +66,11 @@ at (96.9, 42.75) um, the spot where run 20's worst gcell lay, so global
 route now leaves up to two overflowed gcells to the detailed router and
 stops on more (64dcd61, 1ce16f8). At 1ce16f8 the stage ended with no
 overflowed gcell after its repair's incremental route, +2.4 ps of setup and
-+9.1 ps of hold (801 hold buffers, 48.4 min), and detailed route started.
++9.1 ps of hold (801 hold buffers, 48.4 min). Detailed route then ended
+with no marker (24,928, 3,966, 3,190, 71, 3, 2, 2, 0 over its passes,
+101.7 min, 559.1 mm of wire), and the setup stage took func at SS from
+-13.4 to +5.3 ps with 621 SLVT swaps in three rounds; the ECO was running
+at this commit, and no sign-off run has been made on run 23.
 
 Run 19's timing through the stages, func mode:
 
