@@ -271,15 +271,19 @@ module bpu (
     wire [13:0]  be_ckpt_phist;
     wire [3:0]   be_ckpt_ras_ptr;
     wire [38:1]  be_ckpt_ras_top;
+    wire         be_flushed;
     wire         be_accept;
+    wire         be_flush;
     wire         second_valid;
+    wire         second_flushed;
     wire         second_thread;
     wire [202:0] second_record;
     wire         second_accept;
+    wire         second_flush;
     wire [1:0]   be_pending;
-    wire         redir_accept;
-    wire         redir_accept_thread;
-    wire [4:0]   redir_accept_ftq_idx;
+    wire         redir_flush;
+    wire         redir_flush_thread;
+    wire [4:0]   redir_flush_ftq_idx;
 
     // Update to tables and uBTB
     wire         hold;
@@ -411,11 +415,15 @@ module bpu (
         .be_ckpt_phist    (be_ckpt_phist),
         .be_ckpt_ras_ptr  (be_ckpt_ras_ptr),
         .be_ckpt_ras_top  (be_ckpt_ras_top),
+        .be_flushed       (be_flushed),
         .be_accept        (be_accept),
+        .be_flush         (be_flush),
         .second_valid     (second_valid),
         .second_thread    (second_thread),
         .second_record    (second_record),
+        .second_flushed   (second_flushed),
         .second_accept    (second_accept),
+        .second_flush     (second_flush),
         .be_pending       (be_pending),
         .trn_next_thread  (trn_next_thread),
         .trn_next_pc      (trn_next_pc),
@@ -492,6 +500,7 @@ module bpu (
         .be_redir_ckpt_ras_top (be_redir_ckpt_ras_top),
         .be_redir_credit       (be_redir_credit),
         .be_valid              (be_valid),
+        .be_flushed            (be_flushed),
         .be_thread             (be_thread),
         .be_ftq_idx            (be_ftq_idx),
         .be_target             (be_target),
@@ -503,14 +512,17 @@ module bpu (
         .be_ckpt_ras_ptr       (be_ckpt_ras_ptr),
         .be_ckpt_ras_top       (be_ckpt_ras_top),
         .be_accept             (be_accept),
+        .be_flush              (be_flush),
         .second_valid          (second_valid),
+        .second_flushed        (second_flushed),
         .second_thread         (second_thread),
         .second_record         (second_record),
         .second_accept         (second_accept),
+        .second_flush          (second_flush),
         .be_pending            (be_pending),
-        .accept                (redir_accept),
-        .accept_thread         (redir_accept_thread),
-        .accept_ftq_idx        (redir_accept_ftq_idx)
+        .flush                 (redir_flush),
+        .flush_thread          (redir_flush_thread),
+        .flush_ftq_idx         (redir_flush_ftq_idx)
     );
 
     bpu_tables u_tables (
@@ -634,9 +646,9 @@ module bpu (
         .f3_ftq_ckpt_phist   (f3_ftq_ckpt_phist),
         .f3_ftq_ckpt_ras_ptr (f3_ftq_ckpt_ras_ptr),
         .f3_ftq_ckpt_ras_top (f3_ftq_ckpt_ras_top),
-        .be_accept           (redir_accept),
-        .be_thread           (redir_accept_thread),
-        .be_ftq_idx          (redir_accept_ftq_idx),
+        .be_flush            (redir_flush),
+        .be_thread           (redir_flush_thread),
+        .be_ftq_idx          (redir_flush_ftq_idx),
         .ftq_valid           (ftq_valid),
         .ftq_thread          (ftq_thread),
         .ftq_idx             (ftq_idx),

@@ -22,7 +22,7 @@ module bpu_ftq_link (
     input  [3:0]   f3_ftq_ckpt_ras_ptr,
     input  [38:1]  f3_ftq_ckpt_ras_top,
 
-    input          be_accept,
+    input          be_flush,
     input          be_thread,
     input  [4:0]   be_ftq_idx,
 
@@ -75,15 +75,15 @@ module bpu_ftq_link (
         end
     end
 
-    // Back-end flush, the cycle after the redirect is taken
+    // Back-end flush, the cycle after the redirect gives it
     always @(posedge clk) begin
         if (!rst_n) begin
             flush_valid_q <= 1'b0;
             flush_thread_q <= 1'b0;
             flush_idx_q <= 5'd0;
         end else begin
-            flush_valid_q <= be_accept;
-            if (be_accept) begin
+            flush_valid_q <= be_flush;
+            if (be_flush) begin
                 flush_thread_q <= be_thread;
                 flush_idx_q <= be_ftq_idx;
             end

@@ -95,11 +95,15 @@ module bpu_nfp #(
     input  [13:0]  be_ckpt_phist,
     input  [3:0]   be_ckpt_ras_ptr,
     input  [38:1]  be_ckpt_ras_top,
+    input          be_flushed,
     output         be_accept,
+    output         be_flush,
     input          second_valid,
     input          second_thread,
     input  [202:0] second_record,
+    input          second_flushed,
     output         second_accept,
+    output         second_flush,
     input  [1:0]   be_pending,
 
     input          trn_next_thread,
@@ -154,9 +158,6 @@ module bpu_nfp #(
     reg  [1:0]  ftq_credit_q;
     reg  [1:0]  credit_one_q;
     reg  [1:0]  credit_three_q;
-    // ftq_ credits that back-end redirects of each thread took from entries
-    // that their own flushes drop, and that the thread still owes
-    reg  [3:0]  ftq_owed_q;
 
     // Waiting table redirects. We keep one per thread because a second can
     // arrive while the first waits for credits or for the tables to be ready.
@@ -367,23 +368,23 @@ module bpu_nfp #(
     // head cannot.
     wire       tr_live = tr_valid & (tr_epoch == epoch_q[2*tr_thread +: 2]) & ~be_pending[tr_thread];
     wire [1:0] waiting_go = waiting_valid_q & ~be_pending & credit_one_q & {2{ready}};
-    // A back-end redirect whose thread holds no ftq_ credit may take the one
-    // that its own flush frees, when the thread has a block younger than the
-    // redirected one: the queue frees a block younger than a redirected one
-    // only on that redirect's flush, so the redirect must not wait for it.
-    // The thread then owes the credit, and the next credit that returns or
-    // is reclaimed settles the debt. Each borrowing redirect's own target is
-    // a younger block for a later redirect of the thread, so two redirects on
-    // consecutive cycles both go at once, owing two.
-    wire [1:0] borrow_ok;
-    assign borrow_ok[0] = active_q[0] & (ic_count_q[3:0] != 4'd0) & (ftq_count_q[4:0] == 5'd0) & (ftq_owed_q[1:0] != 2'd3);
-    assign borrow_ok[1] = active_q[1] & (ic_count_q[7:4] != 4'd0) & (ftq_count_q[9:5] == 5'd0) & (ftq_owed_q[3:2] != 2'd3);
+    // A back-end redirect whose thread holds no ftq_ credit but has a block
+    // younger than the redirected one gives its flush first, without its
+    // target: the queue frees a block younger than a redirected one only on
+    // that redirect's flush, so the target could otherwise wait for good.
+    // The flush takes the redirect's turn and squashes the thread's blocks
+    // in flight, and the redirect stays queued, marked as flushed. Its target
+    // goes, with no second flush, once the thread holds credits again.
+    wire [1:0] flush_first_ok;
+    assign flush_first_ok[0] = active_q[0] & (ftq_count_q[4:0] == 5'd0);
+    assign flush_first_ok[1] = active_q[1] & (ftq_count_q[9:5] == 5'd0);
     wire [4:0] be_next_idx = be_thread ? next_idx_q[9:5] : next_idx_q[4:0];
     wire [4:0] second_next_idx = second_thread ? next_idx_q[9:5] : next_idx_q[4:0];
-    wire       be_borrow = borrow_ok[be_thread] & (be_next_idx != be_ftq_idx + 5'd1);
-    wire       second_borrow = borrow_ok[second_thread] & (second_next_idx != second_record[202:198] + 5'd1);
-    wire       be_go = be_valid & (credit_one_q[be_thread] | be_borrow) & ready;
-    wire       second_go = second_valid & (credit_one_q[second_thread] | second_borrow) & ready;
+    wire       be_flush_first = flush_first_ok[be_thread] & ~be_flushed & (be_next_idx != be_ftq_idx + 5'd1);
+    wire       second_flush_first = flush_first_ok[second_thread] & ~second_flushed
+                                  & (second_next_idx != second_record[202:198] + 5'd1);
+    wire       be_go = be_valid & (credit_one_q[be_thread] | be_flush_first) & ready;
+    wire       second_go = second_valid & (credit_one_q[second_thread] | second_flush_first) & ready;
     wire       tr_go = tr_live & credit_one_q[tr_thread] & ready;
     wire       select_waiting0 = waiting_go[0];
     wire       select_waiting1 = waiting_go[1] & ~waiting_go[0];
@@ -395,6 +396,9 @@ module bpu_nfp #(
     wire       redirect = (|waiting_go) | be_go | second_go | tr_go;
     wire       redirect_thread = select_waiting1 | (select_be & be_thread) | (select_second & second_thread) | (select_tr & tr_thread);
     wire       store_tr = tr_live & ~select_tr;
+    // A redirect that gives only its flush this cycle starts no block
+    wire       flush_first = (select_be & be_flush_first) | (select_second & second_flush_first);
+    wire       target = redirect & ~flush_first;
 
     wire [RECORD_BITS-1:0] redirect_record = ({RECORD_BITS{select_waiting0}} & waiting_record_q[RECORD_BITS-1:0])
                                            | ({RECORD_BITS{select_waiting1}} & waiting_record_q[2*RECORD_BITS-1:RECORD_BITS])
@@ -405,8 +409,10 @@ module bpu_nfp #(
     wire [38:1] redirect_target = redirect_record[197:160];
 
     assign kill = {redirect & redirect_thread, redirect & ~redirect_thread};
-    assign be_accept = select_be;
-    assign second_accept = select_second;
+    assign be_accept = select_be & ~be_flush_first;
+    assign be_flush = select_be & be_flush_first;
+    assign second_accept = select_second & ~second_flush_first;
+    assign second_flush = select_second & second_flush_first;
 
     // Liveness of the F0 block
     wire live = ic_valid_q & (f0_epoch_q == epoch_q[2*ic_thread_q +: 2]) & ~kill[ic_thread_q];
@@ -428,7 +434,7 @@ module bpu_nfp #(
     wire from_loop = ordinary[ic_thread_q] & live;
 
     // Next F0 block, the loop's address entering last
-    wire        chosen = redirect | (|ordinary);
+    wire        chosen = target | (|ordinary);
     wire        chosen_thread = redirect ? redirect_thread : ordinary[1];
     wire [4:0]  chosen_idx = redirect ? redirect_idx + 5'd1 : next_idx_q[5*chosen_thread +: 5];
     wire [1:0]  chosen_epoch = epoch_q[2*chosen_thread +: 2] + {1'b0, select_back};
@@ -450,7 +456,7 @@ module bpu_nfp #(
             ic_thread_q <= chosen_thread;
             ic_ftq_idx_q <= chosen_idx;
             ic_addr_q <= chosen_addr;
-            ic_flush_q <= redirect;
+            ic_flush_q <= target;
             f0_epoch_q <= chosen_epoch;
         end
     end
@@ -463,8 +469,6 @@ module bpu_nfp #(
     wire [7:0] ic_count_kept;
     wire [9:0] ftq_count_taken;
     wire [9:0] ftq_count_kept;
-    wire [3:0] ftq_owed_taken;
-    wire [3:0] ftq_owed_kept;
     wire [1:0] credit_one_taken;
     wire [1:0] credit_one_kept;
     wire [1:0] credit_three_taken;
@@ -479,8 +483,8 @@ module bpu_nfp #(
             assign take[th] = chosen & (chosen_thread == THREAD);
             assign ic_count_taken[4*th +: 4] = ic_count_next(ic_count_q[4*th +: 4], 1'b1, ic_credit_q[th]);
             assign ic_count_kept[4*th +: 4] = ic_count_next(ic_count_q[4*th +: 4], 1'b0, ic_credit_q[th]);
-            assign {ftq_owed_taken[2*th +: 2], ftq_count_taken[5*th +: 5]} = ftq_count_next(ftq_owed_q[2*th +: 2], ftq_count_q[5*th +: 5], 1'b1, ftq_credit_q[th], reclaimed);
-            assign {ftq_owed_kept[2*th +: 2], ftq_count_kept[5*th +: 5]} = ftq_count_next(ftq_owed_q[2*th +: 2], ftq_count_q[5*th +: 5], 1'b0, ftq_credit_q[th], reclaimed);
+            assign ftq_count_taken[5*th +: 5] = ftq_count_next(ftq_count_q[5*th +: 5], 1'b1, ftq_credit_q[th], reclaimed);
+            assign ftq_count_kept[5*th +: 5] = ftq_count_next(ftq_count_q[5*th +: 5], 1'b0, ftq_credit_q[th], reclaimed);
             assign credit_one_taken[th] = (ic_count_taken[4*th +: 4] != 4'd0) & (ftq_count_taken[5*th +: 5] != 5'd0);
             assign credit_one_kept[th] = (ic_count_kept[4*th +: 4] != 4'd0) & (ftq_count_kept[5*th +: 5] != 5'd0);
             assign credit_three_taken[th] = (ic_count_taken[4*th +: 4] >= 4'd3) & (ftq_count_taken[5*th +: 5] >= 5'd3);
@@ -502,7 +506,6 @@ module bpu_nfp #(
             ftq_credit_q <= 2'b00;
             credit_one_q <= 2'b00;
             credit_three_q <= 2'b00;
-            ftq_owed_q <= 4'd0;
         end else begin
             ic_credit_q <= ic_credit;
             ftq_credit_q <= ftq_credit;
@@ -525,13 +528,11 @@ module bpu_nfp #(
                 if (take[t]) begin
                     ic_count_q[4*t +: 4] <= ic_count_taken[4*t +: 4];
                     ftq_count_q[5*t +: 5] <= ftq_count_taken[5*t +: 5];
-                    ftq_owed_q[2*t +: 2] <= ftq_owed_taken[2*t +: 2];
                     credit_one_q[t] <= credit_one_taken[t];
                     credit_three_q[t] <= credit_three_taken[t];
                 end else begin
                     ic_count_q[4*t +: 4] <= ic_count_kept[4*t +: 4];
                     ftq_count_q[5*t +: 5] <= ftq_count_kept[5*t +: 5];
-                    ftq_owed_q[2*t +: 2] <= ftq_owed_kept[2*t +: 2];
                     credit_one_q[t] <= credit_one_kept[t];
                     credit_three_q[t] <= credit_three_kept[t];
                 end
@@ -576,7 +577,7 @@ module bpu_nfp #(
     assign restore_pending[0] = waiting_valid_q[0] | be_pending[0] | (tr_valid & ~tr_thread);
     assign restore_pending[1] = waiting_valid_q[1] | be_pending[1] | (tr_valid & tr_thread);
 
-    assign restore_valid = redirect;
+    assign restore_valid = target;
     assign restore_thread = redirect_thread;
     assign restore_taken = redirect_record[159];
     assign restore_kind = redirect_record[158:157];
@@ -683,24 +684,15 @@ module bpu_nfp #(
     endfunction
 
     // A returned credit and a reclaimed one can arrive together
-    // The thread's ftq_ credits less what it owes, as {owed, count}; a take
-    // at zero credits is a borrowing back-end redirect
-    function [6:0] ftq_count_next;
-        input [1:0] owed;
+    function [4:0] ftq_count_next;
         input [4:0] count;
         input       take;
         input       credit;
         input       reclaimed;
-        reg   [6:0] sum;
+        reg   [5:0] sum;
         begin
-            sum = {2'b00, count} + {6'd0, credit} + {6'd0, reclaimed} - {6'd0, take} - {5'd0, owed};
-            if (sum[6]) begin
-                ftq_count_next = {2'd0 - sum[1:0], 5'd0};
-            end else if (sum > 7'd16) begin
-                ftq_count_next = {2'd0, 5'd16};
-            end else begin
-                ftq_count_next = {2'd0, sum[4:0]};
-            end
+            sum = {1'b0, count} + {5'd0, credit} + {5'd0, reclaimed} - {5'd0, take};
+            ftq_count_next = (sum > 6'd16) ? 5'd16 : sum[4:0];
         end
     endfunction
 

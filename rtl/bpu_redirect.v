@@ -9,6 +9,10 @@
 // thread. Both entries are offered to the selection: the head, and the second
 // entry, which belongs to the other thread, so that one thread waiting for
 // credits does not hold up the other thread's redirect.
+// A redirect can give its flush before its target (the selection's
+// flush-first step). It then stays queued, marked as flushed, and its target
+// later goes with no second flush. A later redirect of the thread still
+// replaces it, and gives a flush of its own.
 module bpu_redirect (
     input          clk,
     input          rst_n,
@@ -28,6 +32,7 @@ module bpu_redirect (
     output         be_redir_credit,
 
     output         be_valid,
+    output         be_flushed,
     output         be_thread,
     output [4:0]   be_ftq_idx,
     output [38:1]  be_target,
@@ -39,16 +44,19 @@ module bpu_redirect (
     output [3:0]   be_ckpt_ras_ptr,
     output [38:1]  be_ckpt_ras_top,
     input          be_accept,
+    input          be_flush,
 
     output         second_valid,
+    output         second_flushed,
     output         second_thread,
     output [202:0] second_record,
     input          second_accept,
+    input          second_flush,
 
     output [1:0]   be_pending,
-    output         accept,
-    output         accept_thread,
-    output [4:0]   accept_ftq_idx
+    output         flush,
+    output         flush_thread,
+    output [4:0]   flush_ftq_idx
 );
 
     // The oldest history bits of the checkpoint fall out in the restore and are not kept
@@ -79,8 +87,10 @@ module bpu_redirect (
 
     // Queue; the head sits at the east end beside the selection
     reg                   head_valid_q;
+    reg                   head_flushed_q;
     reg [RECORD_BITS-1:0] head_record_q;
     reg                   second_valid_q;
+    reg                   second_flushed_q;
     reg [RECORD_BITS-1:0] second_record_q;
 
     wire head_thread = head_record_q[RECORD_BITS-1];
@@ -98,29 +108,41 @@ module bpu_redirect (
     wire replace = replace_head | replace_second;
     wire west_enters = west_valid_q & ~replace;
 
+    // An entry that stays is flushed once its flush has gone, until a new
+    // redirect replaces it
+    wire head_flushed_next = (head_flushed_q | be_flush) & ~replace_head;
+    wire second_flushed_next = (second_flushed_q | second_flush) & ~replace_second;
+
     always @(posedge clk) begin
         if (!rst_n) begin
             head_valid_q <= 1'b0;
+            head_flushed_q <= 1'b0;
             head_record_q <= {RECORD_BITS{1'b0}};
             second_valid_q <= 1'b0;
+            second_flushed_q <= 1'b0;
             second_record_q <= {RECORD_BITS{1'b0}};
         end else if (head_stays) begin
+            head_flushed_q <= head_flushed_next;
             if (replace_head) begin
                 head_record_q <= west_record_q;
             end
             second_valid_q <= second_stays | west_enters;
+            second_flushed_q <= second_stays & second_flushed_next;
             if (replace_second || !second_stays) begin
                 second_record_q <= west_record_q;
             end
         end else begin
             head_valid_q <= second_stays | west_enters;
+            head_flushed_q <= second_stays & second_flushed_next;
             head_record_q <= (second_stays && !replace_second) ? second_record_q : west_record_q;
             second_valid_q <= second_stays & west_enters;
+            second_flushed_q <= 1'b0;
             second_record_q <= west_record_q;
         end
     end
 
     assign second_valid = second_valid_q;
+    assign second_flushed = second_flushed_q;
     assign second_thread = second_thread_q;
     assign second_record = second_record_q[RECORD_BITS-2:0];
 
@@ -128,10 +150,13 @@ module bpu_redirect (
     assign be_pending[0] = (head_valid_q & ~head_thread) | (second_valid_q & ~second_thread_q);
     assign be_pending[1] = (head_valid_q & head_thread) | (second_valid_q & second_thread_q);
 
-    // The redirect taken this cycle, for the flush towards the queue
-    assign accept = be_accept | second_accept;
-    assign accept_thread = second_accept ? second_thread_q : head_thread;
-    assign accept_ftq_idx = second_accept ? second_record_q[RECORD_BITS-2 -: 5] : head_record_q[RECORD_BITS-2 -: 5];
+    // The flush towards the queue: a flush-first step, or a redirect taken
+    // this cycle that has not given its flush yet
+    wire accept = be_accept | second_accept;
+    wire from_second = second_accept | second_flush;
+    assign flush = be_flush | second_flush | (be_accept & ~head_flushed_q) | (second_accept & ~second_flushed_q);
+    assign flush_thread = from_second ? second_thread_q : head_thread;
+    assign flush_ftq_idx = from_second ? second_record_q[RECORD_BITS-2 -: 5] : head_record_q[RECORD_BITS-2 -: 5];
 
     // Credits: the depth once the tables are first ready, then one per
     // accepted or replaced redirect. Both in one cycle would take three
@@ -157,6 +182,7 @@ module bpu_redirect (
     assign be_redir_credit = credit_q;
 
     assign be_valid = head_valid_q;
+    assign be_flushed = head_flushed_q;
     assign {be_thread, be_ftq_idx, be_target, be_taken, be_kind, be_ret_addr,
             be_ckpt_ghist, be_ckpt_phist, be_ckpt_ras_ptr, be_ckpt_ras_top} = head_record_q;
 
