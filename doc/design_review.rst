@@ -160,12 +160,14 @@ last column says whether the covering test or run is in place.
        redirect targets. A target waits only after three redirects of one
        thread with nothing freed, which is stated in the interface. A
        back-end redirect never waits for a credit that only its own flush
-       can free: with younger blocks held it takes the credit that the flush
-       frees, and the thread owes it.
+       can free: with younger blocks held and no ``ftq_`` credit it gives
+       its flush first, and its target follows on the first credit that
+       comes back.
      - ``test=credits`` (the redirected block freed one or three cycles
        before the redirect, with table redirect targets on the last credits,
-       and two redirects of one thread on consecutive cycles at zero
-       credits) and ``test=redirects``.
+       two redirects of one thread on consecutive cycles at zero credits,
+       and a queue that returns the dropped entries' credits late) and
+       ``test=redirects``.
      - in place
    * - R2-2
      - medium

@@ -119,24 +119,28 @@ earlier redirect targets that the receiver has not freed, which takes three
 redirects of one thread with no block of that thread freed in between.
 
 A back-end redirect never waits for an ``ftq_`` credit that only its own
-flush can free. When its thread holds no ``ftq_`` credit but has a block
-younger than the redirected one, the target goes on the credit of an entry
-that the flush drops. The flush leaves with the target on ``ic_``, four
-cycles before the target's ``ftq_`` transfer, so the queue never holds more
-than 16 entries of a thread. The bpu then owes that credit, and the next
-credit of the thread that returns on ``ftq_credit``, or that the bpu takes
-back from a block it squashed before ``ftq_``, settles it instead of being
-counted. A thread may owe up to three, so back-end redirects of one thread
-on consecutive cycles each go at once. For example, with the thread's 16
-entries at indices 4 to 19 held and block 3 already freed, a back-end
-redirect of block 3 puts its target on ``ic_`` at *P* + 3 with the flush of
-index 3, and the thread is square again with the first credit that comes
-back.
+flush can free, and no block goes on ``ftq_`` without a credit. When the
+redirect's thread holds no ``ftq_`` credit but has a block younger than the
+redirected one, the redirect gives its flush first. Its ``ftq_flush_*`` is
+on the pins in the cycle in which its target would have been on ``ic_``
+(*P* + 3 at the earliest), no block of either thread is on ``ic_`` in that
+cycle, and every block of the thread still inside the bpu is squashed. The
+redirect stays queued. Its target goes on ``ic_``, with ``ic_flush`` and
+with no second flush, once the thread holds an ``ic_`` and an ``ftq_``
+credit again, so three cycles after the first credit that the queue returns
+for a dropped entry, or after the bpu takes one back from a squashed block.
+For example, with the thread's 16 entries at indices 4 to 19 held and block
+3 already freed, a back-end redirect of block 3 on the pins in cycle *P*
+gives the flush of index 3 at *P* + 3. If the queue returns the credit of
+index 4 in cycle *P* + 12, the target (index 4) is on ``ic_`` at *P* + 15.
 
-This relies on a rule of the fetch target queue: it frees a block younger
-than a redirected one only on that redirect's flush. The back end never
-commits a block on the wrong path, so a queue that frees entries only on
-commit and on flush keeps it.
+While it waits, the redirect is still queued: it cancels its thread's table
+redirects, keeps the thread from ordinary blocks and holds its ``be_redir_``
+credit, and a later back-end redirect of the thread replaces it and gives a
+flush of its own. The rule relies on the fetch target queue freeing a block
+younger than a redirected one only on that redirect's flush. The back end
+never commits a block on the wrong path, so a queue that frees entries only
+on commit and on flush keeps it.
 
 The bpu counts a pulse on ``ic_credit`` or ``ftq_credit`` from the second
 cycle after ``rst_n`` rises, so a partner must not return one earlier. A
@@ -203,8 +207,9 @@ back-end redirect, which gives its start address.
 
 A redirect on the pins in cycle *P* puts its target on ``ic_`` in cycle
 *P* + 3, or *P* + 4 after a collision (Collisions, below). Either way it is
-within the four-cycle limit. The redirect is queued from cycle *P* + 2 until
-the cycle before its target is on ``ic_``. At most one redirect of each
+within the four-cycle limit. Only a thread without credits makes it wait
+longer (Link protocol, above). The redirect is queued from cycle *P* + 2
+until the cycle before its target is on ``ic_``. At most one redirect of each
 thread is queued. A redirect on the pins in cycle *P* replaces one of its
 thread that is still queued in cycle *P* + 1 and is not taken in that cycle
 (its target is not on ``ic_`` by *P* + 2). The replaced redirect gives no
@@ -370,8 +375,9 @@ left on ``ic_``, carrying the tables' final answer.
        ``ftq_flush_idx``
 
 Every back-end redirect gives one flush, with its thread and
-``be_redir_ftq_idx``, in the cycle in which its target is on ``ic_``. This
-includes a thread's first redirect after reset. A redirect replaced in the
+``be_redir_ftq_idx``, in the cycle in which its target is on ``ic_``, or
+earlier when its thread holds no ``ftq_`` credit (Link protocol, above).
+This includes a thread's first redirect after reset. A redirect replaced in the
 queue by a later one of its thread gives none. ``ftq_flush_*`` and a table
 redirect on ``ftq_redir_valid`` are separate, and both can be asserted in one
 cycle, for the same thread or for different ones.
@@ -489,10 +495,10 @@ Collisions
        later
    * - ``ic_`` or ``ftq_`` credits of a thread at zero
      - the thread starts no block, and a redirect target of the thread waits
-       too, except that a back-end redirect goes on the ``ftq_`` credit that
-       its own flush frees when the thread has a block younger than the
-       redirected one (Link protocol, above). It does not hold up a redirect
-       of the other thread, on ``ic_`` or on the ``be_redir_`` link
+       too. A back-end redirect of a thread with no ``ftq_`` credit and a
+       block younger than the redirected one gives its flush first (Link
+       protocol, above). The wait does not hold up a redirect of the other
+       thread, on ``ic_`` or on the ``be_redir_`` link
    * - credits at their maximum
      - a credit beyond the depth is a protocol error of the receiver; the count
        saturates at the depth

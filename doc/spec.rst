@@ -134,14 +134,16 @@ A back-end redirect must not wait for an ``ftq_`` credit that only its own
 flush can free. The queue frees a block younger than a redirected one only on
 that redirect's flush, and table redirect targets can hold a thread's last
 credits while the redirected block itself has already been freed. So when
-the thread holds an ``ic_`` credit but no ``ftq_`` credit, and has a block
-younger than the redirected one (its next queue index is not
-``be_redir_ftq_idx + 1``), the back-end redirect goes on the credit of an
-entry that its flush drops. The thread then owes that ``ftq_`` credit
-(``ftq_owed_q``, up to three), and the next credit that returns or is
-reclaimed settles it instead of being counted. The target of a borrowing
-redirect is itself a younger block for the thread's next back-end redirect,
-so two on consecutive cycles both leave at *P* + 3.
+the thread holds no ``ftq_`` credit and has a block younger than the
+redirected one (its next queue index is not ``be_redir_ftq_idx + 1``), the
+back-end redirect takes its turn in the selection for its flush alone. The
+flush goes to the ``ftq_`` link, the thread's blocks in flight are
+squashed, and no block starts in that cycle. The redirect stays in the
+queue with its ``flushed`` bit set, and it goes again as an ordinary
+back-end redirect once its thread holds credits, this time with its target
+and without a flush. The thread's ``ftq_`` transfers therefore never run
+ahead of the credits that the queue has returned, however late it returns
+those of the dropped entries.
 
 A thread is eligible for an ordinary block when it is active, has no table
 redirect raised, registered or waiting and no back-end redirect in either
