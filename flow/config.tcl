@@ -101,9 +101,11 @@ set route(signal_layers) {M2 M7}
 set route(clock_layers) {M4 M7}
 set route(power_layers) {M8 M9}
 
-# Global placement
+# Global placement. The placer stops at 12% overflow: on the RTL of
+# 6d3e2a4 it sat between 10 and 11% for its last 40 iterations while the
+# density penalty grew, and the wire length rose from 360 to 536 mm.
 set place(density) 0.62
-set place(overflow) 0.10
+set place(overflow) 0.12
 
 # Spare groups, placed after global placement on tiles over the
 # standard-cell area and at mid-height in each bank channel, each group's
