@@ -306,6 +306,8 @@ set eco(slew_margin) 20
 # cell halfway to its loads (flow/eco_edit.tcl); the ECO's route then routes
 # it with the delay cells' nets
 set eco(repeater_cell) BUFx4f_ASAP7_75t_L
+# Loads of one repeater at most
+set eco(repeater_loads) 12
 set eco(slew_vt_from) _L
 set eco(slew_vt_to) _SL
 

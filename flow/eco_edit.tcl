@@ -22,16 +22,45 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Slew: the net of each listed driver gets a repeater, a buffer halfway
-# between the driver and the centre of its loads that drives every load,
-# so that each half of the wire carries a quarter of its RC. In run 17 the
-# Vt swap below, then the only repair here, left four pins at 333.7 to
-# 345.6 ps against 320 at sign-off's SS; in run 19 the resizer's
+# Slew: the loads of each listed driver's net go to repeaters. A net of up
+# to eco(repeater_loads) loads gets one repeater halfway between the driver
+# and the centre of its loads, so that each half of the wire carries a
+# quarter of its RC. A larger net is cut in halves across the longer side of
+# its loads' box until each group is that small, and each group gets a
+# repeater at its own centre. In run 23 a single repeater for all loads put
+# a BUFx4f on nets of 83 and 105 loads, which sign-off read at 375 ps. In
+# run 17 the Vt swap below, then the only repair here, left four pins at
+# 333.7 to 345.6 ps against 320 at sign-off's SS; in run 19 the resizer's
 # repair_design, which sized from its own wire estimates (EST-0027) and not
 # from the extracted ones, left place9153's two-load net, which the
 # extraction read at 327.4 ps before the ECO and sign-off at 337.4 after.
+proc load_groups {loads limit} {
+  if {[llength $loads] <= $limit} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                 [load_groups [lrange $sorted $half end] $limit]]
+}
+
+proc centre {loads} {
+  set x 0
+  set y 0
+  foreach load $loads {
+    incr x [lindex $load 1]
+    incr y [lindex $load 2]
+  }
+  return [list [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]]
+}
+
 global_route -start_incremental
 set repeaters 0
+set split_nets 0
 if {$slew_listed} {
   set list [open $build/reports/eco_slew.txt]
   while {[gets $list line] >= 0} {
@@ -51,29 +80,35 @@ if {$slew_listed} {
       continue
     }
     set loads {}
-    set x 0
-    set y 0
     foreach iterm [[$output getNet] getITerms] {
       if {[$iterm isInputSignal]} {
-        lappend loads [get_full_name [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
         lassign [$iterm getAvgXY] found load_x load_y
-        incr x $load_x
-        incr y $load_y
+        lappend loads [list [get_full_name [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]] $load_x $load_y]
       }
     }
     if {![llength $loads]} {
       continue
     }
-    lassign [$output getAvgXY] found driver_x driver_y
-    set x [expr {($driver_x + $x / [llength $loads]) / 2.0 / $dbu}]
-    set y [expr {($driver_y + $y / [llength $loads]) / 2.0 / $dbu}]
-    incr repeaters
-    insert_buffer -load_pins $loads -buffer_cell $eco(repeater_cell) -buffer_name eco_slew_$repeaters \
-      -net_name eco_slew_net_$repeaters -location [list $x $y]
+    set groups [load_groups $loads $eco(repeater_loads)]
+    if {[llength $groups] > 1} {
+      incr split_nets
+    }
+    foreach group $groups {
+      lassign [centre $group] x y
+      if {[llength $groups] == 1} {
+        lassign [$output getAvgXY] found driver_x driver_y
+        set x [expr {($driver_x + $x) / 2}]
+        set y [expr {($driver_y + $y) / 2}]
+      }
+      incr repeaters
+      insert_buffer -load_pins [lmap load $group {lindex $load 0}] -buffer_cell $eco(repeater_cell) \
+        -buffer_name eco_slew_$repeaters -net_name eco_slew_net_$repeaters \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
   }
   close $list
 }
-puts "eco: $repeaters repeaters on the listed slew drivers' nets"
+puts "eco: $repeaters repeaters on the listed slew drivers' nets, $split_nets of them in groups of up to $eco(repeater_loads) loads"
 
 # Slew: each listed driver takes the SLVT variant of its cell, which has the
 # footprint and pins of the LVT one, so its wires stay as they are
