@@ -213,7 +213,8 @@ until the cycle before its target is on ``ic_``. At most one redirect of each
 thread is queued. A redirect on the pins in cycle *P* replaces one of its
 thread that is still queued in cycle *P* + 1 and is not taken in that cycle
 (its target is not on ``ic_`` by *P* + 2). The replaced redirect gives no
-target and no flush, and its credit returns at once, in cycle *P* + 2. The
+target, and no flush unless it has already given its flush first (Link
+protocol, above), and its credit returns at once, in cycle *P* + 2. The
 back end drops every block behind a redirected one, so a later redirect of
 a thread names a block no younger than the earlier one's, and its flush and
 restore cover the earlier one's.
@@ -378,7 +379,7 @@ Every back-end redirect gives one flush, with its thread and
 ``be_redir_ftq_idx``, in the cycle in which its target is on ``ic_``, or
 earlier when its thread holds no ``ftq_`` credit (Link protocol, above).
 This includes a thread's first redirect after reset. A redirect replaced in the
-queue by a later one of its thread gives none. ``ftq_flush_*`` and a table
+queue by a later one of its thread before its flush gives none. ``ftq_flush_*`` and a table
 redirect on ``ftq_redir_valid`` are separate, and both can be asserted in one
 cycle, for the same thread or for different ones.
 A back-end flush always comes after every transfer of the blocks that it
@@ -462,8 +463,8 @@ Collisions
      - thread 0's goes first
    * - two back-end redirects of one thread
      - the later one replaces the earlier one while the earlier one is queued
-       and not taken. The earlier one gives no target and no flush, and its
-       ``be_redir_`` credit returns at once
+       and not taken. The earlier one gives no target, and no flush unless
+       it gave its flush first, and its ``be_redir_`` credit returns at once
    * - two back-end redirects of different threads queued
      - taken in arrival order, one per cycle, except that when the earlier
        one's thread has no credit, the later one goes first

@@ -107,7 +107,8 @@ A thread is idle after reset until its first back-end redirect. Back-end
 redirects wait in a two-entry queue after the west input register, which
 holds at most one of each thread. A redirect that leaves the west input
 register while one of its thread is queued and not taken in that cycle
-replaces it, and the replaced one gives no target and no flush. The back end
+replaces it, and the replaced one gives no target, and no flush unless it
+has already given its flush first. The back end
 drops the blocks behind a redirected one, so the later redirect names a
 block no younger than the earlier one's and its flush and restore cover the
 earlier one's. Its link credit returns at once, so one thread's waiting

@@ -135,18 +135,59 @@ against 408 ps at the next-fetch PC registers that launch their data.
    u_ras.stack[1].row[4].data_q[14]_reg/CLK 1282.2 ^
    slack (VIOLATED)                       -76.6
 
+The ECO and sign-off
+--------------------
+
+The ECO put 67 delay cells at 66 hold endpoints and a repeater on each of
+19 slew drivers' nets, and routed 2,131 nets with the other 54,455 held:
+one marker after the first bounded route (43.8 min), none after the
+second (33.8 min). Run 23's RTL was replaced by 6d3e2a4's while the ECO
+ran, so the layout was not taken through a whole sign-off run. Only
+``power``, ``ir``, ``electrical`` and ``slack`` of the 1.0 GHz grade ran on
+its final database (``--only``, 3 jobs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run 23
+     - run 19
+   * - ``power``
+     - passed
+     - passed
+   * - ``ir``, VSS
+     - 2.45% against 2.4%, at ``clkbuf_0_u_nfp.entry[25].gated_clk``
+       (82.89, 30.78) um
+     - 2.94%, at a uBTB gated-tree buffer (83.27, 27.54) um
+   * - ``electrical``, slew at SS
+     - 70 pins over 320 ps, worst 375.3 ps
+     - 2 pins, 337.4 ps
+   * - ``slack``, setup at SS
+     - -18.5 ps, ``u_nfp.ic_thread_q`` to ``u_nfp.pc_q[58]``, 4 endpoints
+     - +33.1 ps
+
+The BUFx12 gated trees took the drop from 2.94% to 2.45%, still on the
+uBTB's gated-tree roots. The slew misses come from the ECO itself. Its
+repeater drove every load of the listed net, so a BUFx4f took the place of
+a BUFx24 on the clock gates' ``SE`` net (83 loads) and of a BUFx10 on a
+select net of 105 loads. The ECO now cuts such a net's loads into groups
+of up to 12, each with a repeater at its centre (b3f064a). On run 23's
+setup database, with placement parasitics, that took the worst driver net
+of the list from 187 to 100 ps. The setup miss was +5.3 ps before the ECO
+(``eco_timing_SS.txt``). On its path an OA211x2 drives one load 60 um
+away (39 fF, 178 ps of slew) on a net that the ECO's bounded route had
+routed again (``eco_routed_nets.txt``).
+
 Open
 ----
 
-- Run 23's ECO was running when this record was written, and no sign-off
-  run has been made on it. Its routed database and the stages before it
-  are kept in the build folder, so ``make signoff`` at 1ce16f8 or later
-  resumes from the ECO.
+- No whole sign-off run was made on run 23. Its clock, drop at 900 MHz,
+  DRC, LVS and record checks were not run.
 - The return-stack rows' clock gates should take their clock from the
   registers' depth of the tree, not from a shallow net. The repairs meet
   the paths, at the cost of upsizing and SLVT cells.
 - The spot at (96.9, 42.75) um overflows with every placement tried since
   run 17. It has not been relieved in the floorplan or by placement
   padding.
-- Whether the BUFx12 gated trees bring the drop under 2.4% is not known
-  until a layout is signed off.
+- The drop on VSS at the 1.0 GHz grade stayed over 2.4% with the BUFx12
+  gated trees.
