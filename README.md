@@ -27,50 +27,40 @@ in [runs/](runs/README.rst).
 
 ## Status
 
-**Release 2.0 is not signed off.** This commit's RTL (9225f46's; later
-commits change only the flow, bench and documents) has no signed-off
-layout yet. Run 23 ([runs/23_gated.rst](runs/23_gated.rst)), its first
-layout, ran synthesis to placement at 9225f46, the tree stage at c65ffd9
-and global route on at 1ce16f8, and had reached the ECO at this commit. Run 19
-([runs/19_leaves.rst](runs/19_leaves.rst)) laid out the RTL before the
-last redirect repair (7a1e8a9's), with the flow of 6d4e7f8. Its final
-layout met setup and hold in every mode at SS, TT and FF for the 1.0 GHz
-grade (+33.1 / +6.2 ps) and for 900 MHz (+144.1 / +6.2 ps), with no router
-marker and no load over its limit, and both sign-off runs failed
+**Release 2.0 is not signed off.** This commit's RTL (6d3e2a4's; later
+commits change only the flow, bench and documents) is being laid out by
+run 24 ([runs/24_flush_first.rst](runs/24_flush_first.rst)), which had
+finished global route and was in detailed route at this commit: no
+overflowed gcell, +30.9 ps of setup at SS and +12.0 ps of hold at FF after
+global route's repair. Run 23 ([runs/23_gated.rst](runs/23_gated.rst))
+laid out the RTL before (9225f46's) to its final database, and a part of
+the 1.0 GHz grade's sign-off ran on it. Run 19
+([runs/19_leaves.rst](runs/19_leaves.rst)) is the last layout with both
+whole sign-off runs (7a1e8a9's RTL, the flow of 6d4e7f8). Both failed
 (`SIGNOFF FAIL`) on the checks below, with the clock report:
 
-| check on run 19's layout | limit | run 19 | configuration |
-|---|---|---|---|
-| slew, sign-off `electrical` | 320 ps | 2 pins over at SS, 337.4 ps at `_49164_/A` and `_49136_/A` (one net) | both |
-| clock pin slew, sign-off `clocks` | 60 ps at TT | 79.4 ps at `u_nfp.entry[24].data_q[66]_reg/CLK`, 42 of 10,839 pins over | both |
-| static IR drop on VSS, sign-off `ir` | 2.4% | 2.65% at 900 MHz, 2.94% at the 1.0 GHz grade, at a uBTB gated-clock buffer (83.27, 27.54) um | both |
-| mean clk insertion against release 1.2, `scripts/clock_report.tcl` | within 10 ps of 291.2 ps at SS and 182.6 at FF | 318.8 ps (+27.6) and 203.3 ps (+20.7) | |
-| `record` (900 MHz) | release 1.2's recorded row | a new layout's figures | 900 MHz |
+| check | limit | run 19 | run 23 (grade, `--only`) | configuration |
+|---|---|---|---|---|
+| slew, sign-off `electrical` | 320 ps | 2 pins over at SS, 337.4 ps at `_49164_/A` and `_49136_/A` (one net) | 70 pins over at SS, 375.3 ps, on two ECO repeater nets | both |
+| clock pin slew, sign-off `clocks` | 60 ps at TT | 79.4 ps at `u_nfp.entry[24].data_q[66]_reg/CLK`, 42 of 10,839 pins over | not run | both |
+| static IR drop on VSS, sign-off `ir` | 2.4% | 2.65% at 900 MHz, 2.94% at the 1.0 GHz grade, at a uBTB gated-clock buffer (83.27, 27.54) um | 2.45% at the grade, at a uBTB gated-tree root (82.89, 30.78) um | both |
+| setup, sign-off `slack` | 0 | +33.1 ps | -18.5 ps at SS, 4 endpoints | both |
+| mean clk insertion against release 1.2, `scripts/clock_report.tcl` | within 10 ps of 291.2 ps at SS and 182.6 at FF | 318.8 ps (+27.6) and 203.3 ps (+20.7) | not run | |
+| `record` (900 MHz) | release 1.2's recorded row | a new layout's figures | not run | 900 MHz |
 
-These stand in `signoff/pending` with their figures. Run 19's record
-gives each miss's cause as read on its database. The flow has changed for
-each since: the ECO puts a repeater on each listed slew net (0873044); the
-root padding aims by run 19's estimate offset; every buffer below a clock
-gate is a BUFx12, leaf buffers move to the centre of their registers, and
-leaves still wider than 50 um split into parts of 45 um (8fa611d), since
-run 19's worst drop lay on a stack of about 60 gated-tree BUFx24s beside
-the uBTB's clock gates (0.58 mW in one 8 um square); and the tree stage's
-setup repair works on the worst path only (c65ffd9). On run 18's
-placement the tree changes routed globally with no overflow (673.8 mm,
-after all 30 of the router's extra iterations), where the split of
-87e3579 had overflowed 28 gcells. Run 22, the same flow on the RTL of
-dc332aa (one owed credit at most), reached +4.2 / +10.3 ps after global
-route's repair with no overflow and was stopped for the RTL of 9225f46.
-Run 23's first global route left one gcell four tracks over on M4 and M6
-at (96.9, 42.75) um, the spot where run 20's worst gcell lay, so global
-route now leaves up to two overflowed gcells to the detailed router and
-stops on more (64dcd61, 1ce16f8). At 1ce16f8 the stage ended with no
-overflowed gcell after its repair's incremental route, +2.4 ps of setup and
-+9.1 ps of hold (801 hold buffers, 48.4 min). Detailed route then ended
-with no marker (24,928, 3,966, 3,190, 71, 3, 2, 2, 0 over its passes,
-101.7 min, 559.1 mm of wire), and the setup stage took func at SS from
--13.4 to +5.3 ps with 621 SLVT swaps in three rounds; the ECO was running
-at this commit, and no sign-off run has been made on run 23.
+Run 19's misses stand in `signoff/pending` with their figures. The flow
+changed for them: every buffer below a clock gate is a BUFx12, leaf
+buffers move to the centre of their registers and only leaves wider than
+50 um split (8fa611d), the tree stage's setup repair works on the worst
+path only (c65ffd9), and global route leaves up to two overflowed gcells to
+the detailed router (64dcd61, 1ce16f8). Run 23 shows the BUFx12 trees
+taking the drop from 2.94% to 2.45%, still over the limit at the grade. Its
+slew misses came from the ECO's own repeaters, one for all loads of a
+net, which now go in groups of up to 12 loads (b3f064a). Its setup miss
+was +5.3 ps before the ECO, on a 60 um net that the ECO's bounded route
+routed again. Global placement now stops at 12% overflow (a07d00e), since
+run 24's first placement diverged at 10 to 11% (536 mm of wire against
+360).
 
 Run 19's timing through the stages, func mode:
 
@@ -84,11 +74,11 @@ Run 19's timing through the stages, func mode:
 | sign-off, 900 MHz | +144.1 ps, the same path | +6.2 ps | 86.5 mW at TT; VDD drop 2.08% |
 
 The coverage of this commit's RTL, by the sign-off tool's `coverage` check
-in `make ci-bench` at 0ea24d4 (CI from a fresh clone with an empty HOME,
-21 min 34 s), is 99.73% of lines (745 of 747) and 97.63% of branches (412
-of 422), against 90% for each. The same call passes the bench (17 of 17)
-and mutants (29 of 30, 20 of 20 in control, the survivor the same
-return-stack gate term as before, proved equal by `make prove-mutants`).
+with the bench of d7521dc (`--only lock,design,bench,mutants,coverage`),
+is 99.73% of lines (743 of 745) and 97.63% of branches (411 of 421),
+against 90% for each. The same call passes the bench (17 of 17) and
+mutants (29 of 30, 20 of 20 in control, the survivor the same return-stack
+gate term as before, proved equal by `make prove-mutants`).
 
 Release 2.0 is the core's 1.0 GHz grade, built as a drop-in for release
 1.2 with its outline, its pins (placed from `flow/pins.tcl`, release 1.2's
@@ -97,8 +87,8 @@ insertion within 10 ps at SS and FF (`scripts/clock_report.tcl`), and with
 release 1.2's function except in five cases of redirect selection that
 release 1.2 gets wrong (*Interface of bpu*, opening and Collisions). `make
 lockstep` compares the two RTLs at every output in every cycle after
-giving release 1.2 the same repair: 13 runs equal over 88,511 `clk`
-cycles (CI at 0ea24d4). The changes, each in [doc/design_review.rst](doc/design_review.rst)
+giving release 1.2 the same repair: 13 runs equal over 91,791 `clk`
+cycles (`scripts/lockstep.sh` at 6a17a71). The changes, each in [doc/design_review.rst](doc/design_review.rst)
 (R4-1 to R4-4) and the specification's Release 2.0 section:
 
 - release 1.2's RTL, bench and model patches folded into the sources; ring
@@ -187,8 +177,8 @@ clock gates, the 900 MHz configuration's design description and period
 variable, and the BIST and four-state benches at 1.0 ns. For the redirect
 faults of releases 1.2 and 2.0: the repaired selection (a queued back-end
 redirect cancels its thread's table redirects, passes the other thread's
-head that has no credit, replaces its thread's queued redirect, and takes
-the `ftq_` credit that its own flush frees), every case in the bench with
+head that has no credit, replaces its thread's queued redirect, and gives
+its flush first when its thread holds no `ftq_` credit), every case in the bench with
 its failure on the RTL before the repair, the rules in the interface and
 specification, and the lockstep comparison with the repair given to
 release 1.2. Coverage in CI's sign-off call, and thirteen
@@ -296,17 +286,25 @@ Listed weaknesses:
   1) is caught at 1.0 ns, and its proof stays in the target.
 - A redirect target waits for a credit when three redirects of one thread
   meet a receiver that frees nothing in between (the interface states this).
-  A back-end redirect's borrowed `ftq_` credit relies on the fetch target
-  queue never freeing a block younger than a redirected one before that
-  redirect's flush, which the interface states as the queue's rule; no bench
-  run reached the limit of three owed credits, so the check that a fourth
-  borrow never happens has not fired.
+  A back-end redirect whose flush goes first does not meet the four-cycle
+  limit: its target follows three cycles after the first credit that comes
+  back, as long as the fetch target queue takes to return a dropped
+  entry's credit (the bench's late queue, ten cycles: the target at
+  *P* + 16; a credit taken back from a squashed block: *P* + 5 or *P* + 6). The rule relies on the queue never freeing a block younger than
+  a redirected one before that redirect's flush, which the interface states
+  as the queue's rule. The bench expects a squashed block's credit back at
+  F3, which the interface does not state.
+- Random traffic gives a flush before its target in 19 of seeds 4 to 100
+  (36 times) and in one CI seed (seed 2); the directed cases in
+  `test=credits` carry the rule. The case of a flush from the second queue
+  entry does not check that both threads go on afterwards.
 - The bench has twelve runs, the sign-off tool's most, so a new case shares
   a run: the redirect waits (a thread's own table redirect on the last
   credit, the redirected block freed one or three cycles before the
-  redirect, two borrowing redirects on consecutive cycles, a replaced
-  redirect beside the other thread's, and a redirect behind the other
-  thread's) run in `test=credits` after a bench reset.
+  redirect, two redirects of one thread on consecutive cycles at zero
+  credits, a queue that returns a flush's credits ten cycles late, a
+  replaced redirect beside the other thread's, and a redirect behind the
+  other thread's) run in `test=credits` after a bench reset.
 - When a thread's second waiting redirect replaces its first, the other
   thread's redirect reaches the pins two cycles after the replacing one,
   when the replaced one's link credit is back, since the back end has spent
@@ -325,8 +323,10 @@ Listed weaknesses:
   nothing (runs 11 and 12).
 - After routing, the slew stage (after the ECO) only swaps a driver's Vt,
   which cannot help a net whose slew is the wire's; the ECO's repeaters
-  (0873044) come before the ECO's route, whose detours can push another
-  net over (run 19: a listed net from 327.4 to 337.4 ps). The global-route
+  come before the ECO's route, whose detours can push another net over
+  (run 19: a listed net from 327.4 to 337.4 ps). In run 23 one repeater
+  took all loads of a listed net, which left nets of 83 and 105 loads at
+  375 ps; the loads now go to repeaters in groups of up to 12 (b3f064a). The global-route
   repair leaves 10% of the slew and load limits for that step.
   `flow/slew.tcl` repeats the ECO's reading of the slew report rather than
   sharing it.
@@ -397,6 +397,15 @@ owes it, up to three), and a thread's later back-end redirect replaces its
 queued one, whose link credit returns at once (*Interface of bpu*, Link
 protocol and Collisions). Release 1.2's copy in the lockstep comparison
 takes the same change.
+
+The owed credit broke the `ftq_` link's rule, since a target's transfer
+then had a credit only if the queue returned one within four cycles of the
+flush. At commit 6d3e2a4 such a back-end redirect gives its flush first,
+with no target and no block started in that cycle, stays queued, and puts
+its target on `ic_` once a credit is back (*Interface of bpu*, Link
+protocol). The bench's queue now fails any `ftq_` transfer without a
+credit, and its case of a queue that returns the dropped entries' credits
+ten cycles late fails on 9225f46 and passes on 6d3e2a4.
 
 ## Building
 
