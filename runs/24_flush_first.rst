@@ -54,3 +54,27 @@ aim, so no padding went in. Its repair left +20.5 ps of setup with 1,137
 hold buffers. Global route overflowed no gcell before or after its repair,
 which reached +30.9 ps of setup at SS and +12.0 ps of hold at FF with 1,053
 hold buffers, in 26.3 minutes (run 23: +2.4 / +9.1 ps in 48.4 minutes).
+
+Detailed route and setup
+------------------------
+
+Detailed route took 111.6 minutes to no marker, with 531.6 mm of wire
+(run 23: 101.7 minutes, 559.1 mm):
+
+.. code-block:: text
+
+   violations after each pass: 23269 3702 2802 61 12 11 11 0
+
+The setup stage read +11.8 ps in func at SS as routed, and its SLVT swaps
+took it to +24.8 ps (75 cells in two rounds; run 23: -13.4 to +5.3 ps with
+621 cells).
+
+.. code-block:: text
+
+   setup: round 1, 6 endpoints under 15.0 ps, worst 11.8 ps, 59 cells to swap
+   setup: round 2, 4 endpoints under 15.0 ps, worst 4.7 ps, 16 cells to swap
+   setup: round 3, 0 endpoints under 15.0 ps, worst 24.8 ps, 0 cells to swap
+
+The flow's make was stopped by mistake during detailed route. The router
+went on to its end and saved its database, and ``make signoff`` resumed
+from the setup stage, so ``reports/runtime.txt`` lacks the route's line.

@@ -280,11 +280,21 @@ of setup uncertainty; placement timing uses ideal clocks and estimated wires.
      - `23_gated.rst`
    * - 23
      - 9225f46 to placement, c65ffd9 tree stage, 1ce16f8 on
-     - the ECO (running)
-     - +5.3 after detailed route and the SLVT swaps
+     - final database; sign-off's power, ir, electrical and slack only
+     - -18.5 at sign-off (grade)
+     - -0.047 (4 endpoints)
      - not recorded
-     - +9.1 at global route
      - 1 gcell before repair, 0 after
      - 0 router markers
      - not recorded
      - `23_gated.rst`
+   * - 24
+     - 6d3e2a4 to floorplan, a07d00e to detailed route, b3f064a on
+     - the ECO (running)
+     - +24.8 after detailed route and the SLVT swaps
+     - not recorded
+     - +12.0 at global route
+     - 0
+     - 0 router markers
+     - not recorded
+     - `24_flush_first.rst`
