@@ -282,7 +282,7 @@ of setup uncertainty; placement timing uses ideal clocks and estimated wires.
      - 9225f46 to placement, c65ffd9 tree stage, 1ce16f8 on
      - final database; sign-off's power, ir, electrical and slack only
      - -18.5 at sign-off (grade)
-     - -0.047 (4 endpoints)
+     - -46.7 (4 endpoints)
      - not recorded
      - 1 gcell before repair, 0 after
      - 0 router markers
