@@ -78,3 +78,58 @@ took it to +24.8 ps (75 cells in two rounds; run 23: -13.4 to +5.3 ps with
 The flow's make was stopped by mistake during detailed route. The router
 went on to its end and saved its database, and ``make signoff`` resumed
 from the setup stage, so ``reports/runtime.txt`` lacks the route's line.
+
+The ECO and sign-off
+--------------------
+
+The ECO read +3.3 ps of hold at FF and +24.8 ps of setup at SS. It put 135
+delay cells at 135 endpoints, and 7 repeaters on the nets of 5 slew
+drivers, one net's loads in groups of up to 12. The bounded route routed
+2,203 nets with the other 53,991 held, to no marker in 27.2 minutes (the
+edit session 33.5 minutes in all). The slew stage after it found one pin
+within 20 ps of the limit at SS, and none at FF.
+
+The project's checks passed on the final layout: four-state runs on the
+RTL and netlist, feed points, floorplan (3,607 of 56,127 cells SLVT, 6.4%),
+spares, LEF pins against release 1.2's and their failing case, scan shift
+(16 chains of 676 to 677 flops, 2 lockup latches), BIST with macros 7 and
+12 named, and the lockstep comparison (13 runs equal over 91,791 cycles).
+The clock report met release 1.2's insertion within 10 ps:
+
+.. code-block:: text
+
+   clock     corner registers   mean ps    min ps    max ps  skew ps
+   clk       slow      10588     294.8     268.6     331.3     62.7
+   clk       fast      10588     188.0     168.2     216.4     48.2
+
+Sign-off's worst slack, the same in func, capture and mbist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - setup at SS
+     - hold at FF
+   * - 1.0 GHz grade
+     - +22.5 ps, ``u_nfp.pc_q[54]``
+     - +9.7 ps, ``u_update.g_entry[4].data[8]``
+   * - 900 MHz
+     - +133.5 ps, ``u_nfp.pc_q[54]``
+     - +9.7 ps
+
+Slew passed in every mode (run 23: 70 pins over), as did DRC, LVS,
+routing, equivalence, the RTL match, gate-level simulation, the bench,
+coverage and mutants. The static drop on VSS did not:
+
+.. code-block:: text
+
+   fail drop/VSS: 2.7253 % (at most 2.4), 19.1 mV at clkbuf_0_u_nfp.entry[17].gated_clk (82.89, 29.7)   1.0 GHz grade
+   fail drop/VSS: 2.452 % (at most 2.4), 17.2 mV at clkbuf_0_u_nfp.entry[17].gated_clk (82.89, 29.7)    900 MHz
+
+Twelve of the uBTB rows' clock gates and their gated trees' root buffers
+(BUFx12) stand within 4.7 by 6.5 um at 82.5 to 87.2 um east and 25.6 to
+32.1 um north, in the same spot as runs 19 and 23's worst points. Making
+the gated trees BUFx12s lowered the drop there from run 19's 2.94% to run
+23's 2.45% at the grade, and run 24 reads 2.73% on its own placement.
+Placing each row's gate beside its row, or a partial placement blockage
+over that spot, has not been tried.

@@ -33,3 +33,20 @@ bpu_1_2,setup_slack_ns,0.016331
 bpu_1_2,synth_cells,42215
 bpu_1_2,timed_endpoints,91407
 bpu_1_2,wire_length_um,422471
+bpu_1ghz,bench_blocks_per_kcycle,1000
+bpu_1ghz,bench_workload_end_ns,2891.5
+bpu_1ghz,bench_workload_start_ns,891.5
+bpu_1ghz,cell_area_um2,8815.88
+bpu_1ghz,core_area_um2,23006.9
+bpu_1ghz,die_area_um2,23685
+bpu_1ghz,excepted_endpoints,43570
+bpu_1ghz,exceptions,14
+bpu_1ghz,hold_slack_ns,0.009692
+bpu_1ghz,max_delays_ns,1
+bpu_1ghz,multicycles,3
+bpu_1ghz,period_ns,1
+bpu_1ghz,power_mw,93.6875
+bpu_1ghz,setup_slack_ns,0.022473
+bpu_1ghz,synth_cells,49704
+bpu_1ghz,timed_endpoints,91865
+bpu_1ghz,wire_length_um,533105
