@@ -133,3 +133,19 @@ the gated trees BUFx12s lowered the drop there from run 19's 2.94% to run
 23's 2.45% at the grade, and run 24 reads 2.73% on its own placement.
 Placing each row's gate beside its row, or a partial placement blockage
 over that spot, has not been tried.
+
+Both sign-off runs, at 78df150, ended ``SIGNOFF FAIL`` with the drop open
+and one failure: the pending row for clock-pin slew at TT, which no longer
+failed (every clock check passed), so the row was removed. The 900 MHz
+run's record differs from release 1.2's recorded row (cell area 8,815.9
+against 7,715.1 um2, wire 533.1 against 422.0 mm, power 84.4 against
+77.6 mW at TT), and the grade's run wrote the grade's first row to
+``runs/signoff.csv`` (93.7 mW).
+
+Open
+----
+
+- The VSS drop at the uBTB rows' clock gates, over 2.4% in both
+  configurations.
+- Release 2.0's release runs, views and record, which need a signed-off
+  layout.

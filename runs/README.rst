@@ -290,11 +290,11 @@ of setup uncertainty; placement timing uses ideal clocks and estimated wires.
      - `23_gated.rst`
    * - 24
      - 6d3e2a4 to floorplan, a07d00e to detailed route, b3f064a on
-     - the ECO (running)
-     - +24.8 after detailed route and the SLVT swaps
-     - not recorded
-     - +12.0 at global route
+     - sign-off, both configurations: the VSS drop open (2.73% / 2.45%)
+     - +22.5 at sign-off (grade), +133.5 at 900 MHz
      - 0
-     - 0 router markers
-     - not recorded
+     - +9.7 at sign-off
+     - 0
+     - 0 router markers, DRC clean
+     - 8,815.9
      - `24_flush_first.rst`

@@ -10,10 +10,10 @@ behind an IEEE 1149.1 TAP. Release 2.0 is the core's 1.0 GHz speed grade
 pins and clock insertion; the same layout is also signed off at the
 specification's 900 MHz.
 
-![bpu, run 19: macros, standard cells by unit, spare groups and signal pins](runs/19_units.png)
+![bpu, run 24: macros, standard cells by unit, spare groups and signal pins](runs/24_units.png)
 
 The picture is drawn by `flow/image_units.py` (`make picture`) from run
-19's final database, the layout of this commit's RTL (Status, below). The
+24's final database, the layout of this commit's RTL (Status, below). The
 spare groups are magenta. Cells that synthesis left without a unit name
 take the unit of the nearest named cells through their nets. Release
 1.1's picture is [runs/12_units.png](runs/12_units.png) and release 1.0's
@@ -27,51 +27,54 @@ in [runs/](runs/README.rst).
 
 ## Status
 
-**Release 2.0 is not signed off.** This commit's RTL (6d3e2a4's; later
-commits change only the flow, bench and documents) is being laid out by
-run 24 ([runs/24_flush_first.rst](runs/24_flush_first.rst)), which had
-finished global route and was in detailed route at this commit: no
-overflowed gcell, +30.9 ps of setup at SS and +12.0 ps of hold at FF after
-global route's repair. Run 23 ([runs/23_gated.rst](runs/23_gated.rst))
-laid out the RTL before (9225f46's) to its final database, and a part of
-the 1.0 GHz grade's sign-off ran on it. Run 19
-([runs/19_leaves.rst](runs/19_leaves.rst)) is the last layout with both
-whole sign-off runs (7a1e8a9's RTL, the flow of 6d4e7f8). Both failed
-(`SIGNOFF FAIL`) on the checks below, with the clock report:
+**Release 2.0 is not signed off.** Run 24
+([runs/24_flush_first.rst](runs/24_flush_first.rst)) laid out this
+commit's RTL (6d3e2a4's; later commits change only the flow, the bench,
+the documents and the records) in one `make signoff`, placement to
+detailed route at a07d00e and the stages after it at b3f064a. Its sign-off
+runs, at 78df150, met every check of both configurations but two. The
+static drop on VSS is over its limit, and the 900 MHz record differs from release 1.2's, as any new layout's does. Both stand in
+`signoff/pending`. The clock-pin slew row there no longer failed, so both
+runs ended `SIGNOFF FAIL` on that row, with the drop open, and it was
+removed:
 
-| check | limit | run 19 | run 23 (grade, `--only`) | configuration |
-|---|---|---|---|---|
-| slew, sign-off `electrical` | 320 ps | 2 pins over at SS, 337.4 ps at `_49164_/A` and `_49136_/A` (one net) | 70 pins over at SS, 375.3 ps, on two ECO repeater nets | both |
-| clock pin slew, sign-off `clocks` | 60 ps at TT | 79.4 ps at `u_nfp.entry[24].data_q[66]_reg/CLK`, 42 of 10,839 pins over | not run | both |
-| static IR drop on VSS, sign-off `ir` | 2.4% | 2.65% at 900 MHz, 2.94% at the 1.0 GHz grade, at a uBTB gated-clock buffer (83.27, 27.54) um | 2.45% at the grade, at a uBTB gated-tree root (82.89, 30.78) um | both |
-| setup, sign-off `slack` | 0 | +33.1 ps | -18.5 ps at SS, 4 endpoints | both |
-| mean clk insertion against release 1.2, `scripts/clock_report.tcl` | within 10 ps of 291.2 ps at SS and 182.6 at FF | 318.8 ps (+27.6) and 203.3 ps (+20.7) | not run | |
-| `record` (900 MHz) | release 1.2's recorded row | a new layout's figures | not run | 900 MHz |
+| check on run 24's layout | limit | 1.0 GHz grade | 900 MHz |
+|---|---|---|---|
+| setup at SS, every mode (sign-off `slack`) | 0 | +22.5 ps, to `u_nfp.pc_q[54]` | +133.5 ps |
+| hold at FF, every mode | 0 | +9.7 ps, `u_update.g_entry[4].data[8]` | +9.7 ps |
+| static IR drop on VSS (sign-off `ir`) | 2.4% | 2.73%, 19.1 mV | 2.45%, 17.2 mV |
+| at | | `clkbuf_0_u_nfp.entry[17].gated_clk` (82.89, 29.7) um | the same |
+| power at TT (sign-off `power`) | | 93.7 mW | 84.4 mW |
+| slew, load, clocks, DRC, LVS, routing, equivalence, gate-level, bench, coverage, mutants, constraints | | pass | pass |
+| `record` | within 2% of the recorded row | first row written (`--record`) | differs from release 1.2's (533.1 against 422.0 mm of wire) |
+| mean clk insertion against release 1.2 (`scripts/clock_report.tcl`) | within 10 ps of 291.2 ps at SS and 182.6 at FF | 294.8 ps and 188.0 ps | |
 
-Run 19's misses stand in `signoff/pending` with their figures. The flow
-changed for them: every buffer below a clock gate is a BUFx12, leaf
-buffers move to the centre of their registers and only leaves wider than
-50 um split (8fa611d), the tree stage's setup repair works on the worst
-path only (c65ffd9), and global route leaves up to two overflowed gcells to
-the detailed router (64dcd61, 1ce16f8). Run 23 shows the BUFx12 trees
-taking the drop from 2.94% to 2.45%, still over the limit at the grade. Its
-slew misses came from the ECO's own repeaters, one for all loads of a
-net, which now go in groups of up to 12 loads (b3f064a). Its setup miss
-was +5.3 ps before the ECO, on a 60 um net that the ECO's bounded route
-routed again. Global placement now stops at 12% overflow (a07d00e), since
-run 24's first placement diverged at 10 to 11% (536 mm of wire against
-360).
+The worst drop lies where twelve of the uBTB rows' clock gates and their
+gated trees' root buffers stand within 4.7 by 6.5 um, the spot of runs 19
+and 23's worst points. The BUFx12 gated trees (8fa611d) took it from run
+19's 2.94% to run 23's 2.45% at the grade, and run 24 reads 2.73%.
+Placing each row's gate beside its row has not been tried. Since run 19
+the flow also moves leaf buffers to their registers, splits only leaves
+wider than 50 um (run 19's clock-pin slew misses are gone), repairs the
+tree stage's worst path only (c65ffd9), leaves up to two overflowed gcells
+to the detailed router (64dcd61, 1ce16f8; run 24 had none), stops global
+placement at 12% overflow (a07d00e, after run 24's first placement
+diverged at 10 to 11% to 536 mm of wire), and gives a slew driver's loads
+to repeaters in groups of up to 12 (b3f064a, after run 23's single
+repeaters left 70 pins over the limit). Run 23
+([runs/23_gated.rst](runs/23_gated.rst)) laid out the RTL before
+(9225f46's), with a part of the grade's sign-off.
 
-Run 19's timing through the stages, func mode:
+Run 24's timing through the stages, func mode:
 
 | stage | setup at SS | hold at FF | note |
 |---|---|---|---|
-| placement, ideal clocks, 1000 ps (run 18) | +111.2 ps | not timed | |
-| tree stage, after repair | +30.3 ps | +4.9 ps | 29 leaves split; two padding stages |
-| global route, after repair, 1000 ps | -21.7 ps | +11.4 ps | no overflow; 1,723 hold buffers |
-| detailed route, 1000 ps | -37.2 ps, then +29.1 ps | -0.4 ps | the setup stage put 1,679 logic cells on SLVT |
-| sign-off, 1.0 GHz grade | +33.1 ps, `u_nfp.ic_addr_q[6]` to `u_hist.phist_q[1]` | +6.2 ps | 296 ECO delay cells; 95.9 mW at TT, 63.1 of it in the macros |
-| sign-off, 900 MHz | +144.1 ps, the same path | +6.2 ps | 86.5 mW at TT; VDD drop 2.08% |
+| placement, ideal clocks, 1000 ps | +94.4 ps | not timed | 399.4 mm after legalization |
+| tree stage, after repair | +20.5 ps | | 1,137 hold buffers; 32 leaves split |
+| global route, after repair | +30.9 ps | +12.0 ps | no overflow; 1,053 hold buffers |
+| detailed route | +11.8 ps, then +24.8 ps | +3.3 ps | 0 markers, 531.6 mm; 75 SLVT swaps |
+| sign-off, 1.0 GHz grade | +22.5 ps | +9.7 ps | 135 ECO delay cells |
+| sign-off, 900 MHz | +133.5 ps | +9.7 ps | |
 
 The coverage of this commit's RTL, by the sign-off tool's `coverage` check
 with the bench of d7521dc (`--only lock,design,bench,mutants,coverage`),
@@ -187,11 +190,11 @@ integration notes.
 
 Open:
 
-- A signed-off layout of this commit's RTL: run 23 (above). Run 19's
-  misses stand in `signoff/pending` until a layout no longer has them.
-- Release 2.0's release runs, views and their check, the renewed
-  `runs/signoff.csv` and the run record against run 14, which need a
-  signed-off layout.
+- A signed-off layout: run 24's static drop on VSS is over 2.4% in both
+  configurations (`signoff/pending`), and the 900 MHz record row is
+  renewed only once release 2.0 is signed off.
+- Release 2.0's release runs, views and their check, and the run record
+  against run 14, which need a signed-off layout.
 - The next-fetch loop is not placed as one region at the east edge: a
   fence for it stopped global placement with GPL-0301, since the other
   cells must fit outside it (runs/15_retime.rst), and the loop's paths are
