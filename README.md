@@ -308,10 +308,11 @@ Listed weaknesses:
   credits, a queue that returns a flush's credits ten cycles late, a
   replaced redirect beside the other thread's, and a redirect behind the
   other thread's) run in `test=credits` after a bench reset.
-- When a thread's second waiting redirect replaces its first, the other
-  thread's redirect reaches the pins two cycles after the replacing one,
-  when the replaced one's link credit is back, since the back end has spent
-  both credits by then. The bench checks that timing.
+- When a thread's second waiting redirect (on the pins in cycle *P*)
+  replaces its first, the replaced one's credit is on `be_redir_credit` in
+  cycle *P* + 2, so a back end that registers it, as both ends of every
+  link do, can send the other thread's redirect in *P* + 3 at the earliest,
+  since it has spent both credits by then. The bench checks that timing.
 - CI took 23.5 to 31.7 minutes on the machines of runs 08 to 10,
   10.5 minutes at 6062632 on the machine of runs 11 to 14, and 31 minutes
   for the landing of 67efe3c. `.ci/run` from a fresh clone with an empty
