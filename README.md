@@ -312,7 +312,10 @@ Listed weaknesses:
   replaces its first, the replaced one's credit is on `be_redir_credit` in
   cycle *P* + 2, so a back end that registers it, as both ends of every
   link do, can send the other thread's redirect in *P* + 3 at the earliest,
-  since it has spent both credits by then. The bench checks that timing.
+  since it has spent both credits by then. The bench's back end sends it in
+  *P* + 2, the cycle in which the credit is on the pins, and its check
+  expects that cycle, so the bench is one cycle quicker than a registered
+  back end there.
 - CI took 23.5 to 31.7 minutes on the machines of runs 08 to 10,
   10.5 minutes at 6062632 on the machine of runs 11 to 14, and 31 minutes
   for the landing of 67efe3c. `.ci/run` from a fresh clone with an empty
