@@ -322,7 +322,8 @@ Listed weaknesses:
   HOME passed at 7a1e8a9 in 15 min 56 s on this machine, beside run 17's
   sign-off runs, at 4dfab8c in 20 min 23 s, beside an 8-thread ECO
   trial, at ffd3dc3 in 21 min 46 s, beside run 23's global route, and at
-  6a17a71 in 20 min 57 s, beside run 24's detailed route.
+  6a17a71 in 20 min 57 s, beside run 24's detailed route, and at 76e3878
+  in 24 min 4 s, beside two sign-off runs.
 - No ATPG tool is installed on this machine, so stuck-at coverage is not
   measured.
 - The keep attribute on the synchronizer registers, which holds the
