@@ -140,7 +140,13 @@ failed (every clock check passed), so the row was removed. The 900 MHz
 run's record differs from release 1.2's recorded row (cell area 8,815.9
 against 7,715.1 um2, wire 533.1 against 422.0 mm, power 84.4 against
 77.6 mW at TT), and the grade's run wrote the grade's first row to
-``runs/signoff.csv`` (93.7 mW).
+``runs/signoff.csv`` (93.7 mW). Both runs again on the same layout at
+2cb0d30, with that row gone and no ``--record``:
+
+.. code-block:: text
+
+   SIGNOFF OPEN bpu_1ghz (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN bpu (not signed off): 27 passed; open: ir, record; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Open
 ----

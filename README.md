@@ -36,7 +36,9 @@ runs, at 78df150, met every check of both configurations but two. The
 static drop on VSS is over its limit, and the 900 MHz record differs from release 1.2's, as any new layout's does. Both stand in
 `signoff/pending`. The clock-pin slew row there no longer failed, so both
 runs ended `SIGNOFF FAIL` on that row, with the drop open, and it was
-removed:
+removed. Run again on the same layout at 2cb0d30, the grade ended
+`SIGNOFF OPEN` (28 checks passed, `ir` open) and 900 MHz `SIGNOFF OPEN`
+(27 passed, `ir` and `record` open):
 
 | check on run 24's layout | limit | 1.0 GHz grade | 900 MHz |
 |---|---|---|---|
